@@ -1,0 +1,36 @@
+// ----------------------------------------------------------------------
+// rxb_reset_sync.sv
+// Domain reset synchroniser, synchronous assert and release
+// ----------------------------------------------------------------------
+
+module rxb_reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_mode,
+  output logic rst
+);
+
+  logic       async_reset_n;
+  logic [1:0] capture;
+  logic [1:0] retime;
+
+  // Scan mode holds the asynchronous pins released, so shift is not disturbed
+  assign async_reset_n = rst_n | scan_mode;
+
+  // Capture stage, asynchronous set
+  always_ff @(posedge clk or negedge async_reset_n) begin
+    if (!async_reset_n) begin
+      capture <= 2'b11;
+    end else begin
+      capture <= {capture[0], 1'b0};
+    end
+  end
+
+  // Retiming stage, so that assertion also reaches the domain on an edge
+  always_ff @(posedge clk) begin
+    retime <= {retime[0], capture[1]};
+  end
+
+  assign rst = retime[1] & ~scan_mode;
+
+endmodule

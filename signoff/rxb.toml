@@ -1,0 +1,51 @@
+# ----------------------------------------------------------------------
+# rxb.toml
+# Sign-off configuration of the rxb block
+# ----------------------------------------------------------------------
+
+include = "signoff/rxb.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/orfs/results/asap7/rxb/base/1_synth.v"
+odb   = "build/orfs/results/asap7/rxb/base/6_final.odb"
+gds   = "build/orfs/results/asap7/rxb/base/6_final.gds"
+
+# ======================================================================
+# Modes
+# ======================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/rxb_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rxb_shift.sdc"]
+
+# ======================================================================
+# Macros
+# ======================================================================
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["model/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_64x28"
+model = ["model/fakeram7_64x28.sv"]
+
+# ======================================================================
+# Scan
+# ======================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops and chains are inserted after synthesis, at floorplan and after global placement"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain to the next"
