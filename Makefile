@@ -1,0 +1,280 @@
+# ----------------------------------------------------------------------
+# Makefile
+# Implementation flow of the rxb block
+# ----------------------------------------------------------------------
+
+SHELL          := /bin/bash
+PYTHON         ?= /usr/bin/python3
+.SHELLFLAGS    := -eo pipefail -c
+
+FLOW_HOME      ?= /opt/orfs/flow
+NUM_CORES      ?= 8
+FLOW_VARIANT   ?= base
+RTL_FILES      ?= rtl/rxb_pkg.sv $(filter-out rtl/rxb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+WORK_HOME      := $(CURDIR)/build/orfs
+RESULTS        := $(WORK_HOME)/results/asap7/rxb/$(FLOW_VARIANT)
+LOGS           := $(WORK_HOME)/logs/asap7/rxb/$(FLOW_VARIANT)
+FLOW_BUILD     := $(CURDIR)/build/flow/$(FLOW_VARIANT)
+STAMPS         := $(FLOW_BUILD)/stamps
+BACKEND        := $(CURDIR)/build/backend/$(FLOW_VARIANT)
+
+# The platform sets DONT_USE_CELLS itself, so the full list goes on the
+# command line. DFFHQx4 has no scan twin.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+         DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+         WORK_HOME=$(WORK_HOME) \
+         FLOW_VARIANT=$(FLOW_VARIANT) \
+         NUM_CORES=$(NUM_CORES) \
+         RTL_FILES="$(abspath $(RTL_FILES))" \
+         DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+# ======================================================================
+# Stage inputs
+# ======================================================================
+
+SETTINGS       = $(FLOW_VARIANT) $(NUM_CORES) $(DONT_USE_CELLS) $(RTL_FILES)
+# The early stages hash config.mk only up to the later-stage settings,
+# so that editing those redoes no synthesis.
+EARLY_CONFIG   = <(sed '/^\# Settings below this line/,$$d' flow/config.mk)
+SYNTH_INPUTS   = $(RTL_FILES) $(EARLY_CONFIG) flow/rxb_flow.sdc constraints/rxb_func.sdc
+FLOOR_INPUTS   = flow/floorplan_size.tcl flow/floorplan.tcl flow/pins.tcl \
+                 flow/floorplan_post.tcl flow/floorplan_report.tcl flow/pdn.tcl $(wildcard flow/scan_replace.tcl)
+PLACE_INPUTS   = flow/place_skip_io_post.tcl flow/place_report.tcl \
+                 $(wildcard flow/scan_stitch.tcl)
+CTS_INPUTS     = flow/config.mk flow/rxb_flow.sdc constraints/rxb_func.sdc \
+                 flow/cts_pre.tcl flow/cts_post.tcl flow/cts_repair.tcl
+ROUTE_INPUTS   = flow/config.mk flow/route_pre_grt.tcl flow/route_post_grt.tcl
+FINAL_INPUTS   = flow/config.mk flow/final_pre.tcl flow/final_post.tcl
+
+# A stage redoes when the hash of its inputs, and of the stage before,
+# differs from its stamp. File dates play no part. The hash is taken
+# before the stage runs, so an input edited meanwhile makes it redo.
+inputs_hash    = hash=$$( { echo "$(SETTINGS)"; cat $(1); } | sha256sum | cut -c1-64 )
+stamp_current  = [ -f $(1) ] && [ "$$hash" = "$$(cat $(STAMPS)/$(2) 2>/dev/null)" ]
+stamp_write    = mkdir -p $(STAMPS) && echo $$hash > $(STAMPS)/$(1)
+
+.PHONY: synth floorplan place adopt-place cts grt route final gds views picture eco \
+        report signoff check-floorplan check-floorplan-selftest early clean-flow
+
+# ======================================================================
+# Synthesis
+# ======================================================================
+
+synth:
+	@$(call inputs_hash,$(SYNTH_INPUTS)); \
+	if $(call stamp_current,$(RESULTS)/1_synth.odb,synth); then \
+	  echo "synth: up to date"; \
+	else \
+	  rm -f $(STAMPS)/synth $(STAMPS)/floorplan $(STAMPS)/place; \
+	  $(ORFS) clean_synth; \
+	  $(ORFS) synth; \
+	  $(call stamp_write,synth); \
+	fi
+
+# ======================================================================
+# Floorplan
+# ======================================================================
+
+floorplan: synth
+	@$(call inputs_hash,$(STAMPS)/synth $(FLOOR_INPUTS)); \
+	if $(call stamp_current,$(RESULTS)/2_floorplan.odb,floorplan); then \
+	  echo "floorplan: up to date"; \
+	else \
+	  rm -f $(STAMPS)/floorplan $(STAMPS)/place; \
+	  mkdir -p $(FLOW_BUILD); \
+	  $(ORFS) RXB_SIZE_OUT=$(FLOW_BUILD)/floorplan_size run \
+	    RUN_SCRIPT=$(CURDIR)/flow/floorplan_size.tcl > $(FLOW_BUILD)/floorplan_size.log 2>&1; \
+	  $(ORFS) clean_floorplan; \
+	  source $(FLOW_BUILD)/floorplan_size.sh; \
+	  $(ORFS) DIE_AREA="$$DIE_AREA" CORE_AREA="$$CORE_AREA" do-floorplan; \
+	  $(ORFS) RXB_REPORT_OUT=$(FLOW_BUILD)/floorplan run \
+	    RUN_SCRIPT=$(CURDIR)/flow/floorplan_report.tcl > $(FLOW_BUILD)/floorplan_report.log 2>&1; \
+	  $(call stamp_write,floorplan); \
+	fi
+
+# ======================================================================
+# Placement
+# ======================================================================
+
+place: floorplan
+	@$(call inputs_hash,$(STAMPS)/floorplan $(PLACE_INPUTS)); \
+	if $(call stamp_current,$(RESULTS)/3_place.odb,place); then \
+	  echo "place: up to date"; \
+	else \
+	  rm -f $(STAMPS)/place; \
+	  $(ORFS) clean_place; \
+	  source $(FLOW_BUILD)/floorplan_size.sh; \
+	  $(ORFS) DIE_AREA="$$DIE_AREA" CORE_AREA="$$CORE_AREA" do-place; \
+	  $(ORFS) RXB_REPORT_OUT=$(FLOW_BUILD)/place run \
+	    RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl > $(FLOW_BUILD)/place_report.log 2>&1; \
+	  $(call stamp_write,place); \
+	fi
+
+# ======================================================================
+# Clock tree
+# ======================================================================
+
+# A placement copied in from elsewhere has no stamps of its own.
+# adopt-place stamps it from the database itself, and the later stages
+# then start from it without rebuilding the earlier ones.
+PLACED         = $(if $(wildcard $(STAMPS)/adopted),,place)
+
+adopt-place:
+	@test -f $(RESULTS)/3_place.odb
+	mkdir -p $(STAMPS)
+	sha256sum $(RESULTS)/3_place.odb | cut -c1-64 > $(STAMPS)/place
+	touch $(STAMPS)/adopted
+
+cts: $(PLACED)
+	@$(call inputs_hash,$(STAMPS)/place $(CTS_INPUTS)); \
+	if $(call stamp_current,$(RESULTS)/4_cts.odb,cts); then \
+	  echo "cts: up to date"; \
+	else \
+	  rm -f $(STAMPS)/cts $(STAMPS)/route $(STAMPS)/final $(STAMPS)/views; \
+	  $(ORFS) clean_cts; \
+	  $(ORFS) do-cts; \
+	  $(call stamp_write,cts); \
+	fi
+	@$(MAKE) --no-print-directory report STAGE=cts
+
+# ======================================================================
+# Global and detailed route
+# ======================================================================
+
+# Detailed routing starts only once setup at SS is within this slack
+# after the global-route repair (ps). A trial that routes to find pin
+# access and DRC problems sets it lower on the command line.
+ROUTE_WNS_LIMIT ?= -50
+
+grt: cts
+	@$(call inputs_hash,$(STAMPS)/cts $(ROUTE_INPUTS)); \
+	if $(call stamp_current,$(RESULTS)/5_1_grt.odb,grt); then \
+	  echo "grt: up to date"; \
+	else \
+	  rm -f $(STAMPS)/grt $(STAMPS)/route $(STAMPS)/final $(STAMPS)/views; \
+	  $(ORFS) clean_route; \
+	  $(ORFS) RXB_REPORT_OUT=$(BACKEND)/grt do-5_1_grt; \
+	  $(call stamp_write,grt); \
+	fi
+
+route: grt
+	@$(call inputs_hash,$(STAMPS)/grt $(ROUTE_INPUTS)); \
+	if $(call stamp_current,$(RESULTS)/5_route.odb,route); then \
+	  echo "route: up to date"; \
+	else \
+	  worst=$$(awk '$$1 == "setup_WC_worst_ps" { print $$2 }' $(BACKEND)/grt/gate.rpt); \
+	  if [ -z "$$worst" ] || awk -v w="$$worst" -v l="$(ROUTE_WNS_LIMIT)" 'BEGIN { exit !(w < l) }'; then \
+	    echo "route: setup at SS is '$$worst' ps after global route, below $(ROUTE_WNS_LIMIT) ps" >&2; \
+	    exit 1; \
+	  fi; \
+	  rm -f $(STAMPS)/route $(STAMPS)/final $(STAMPS)/views; \
+	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc; \
+	  $(call stamp_write,route); \
+	fi
+
+# ======================================================================
+# Final database, GDS and views
+# ======================================================================
+
+final: route
+	@$(call inputs_hash,$(STAMPS)/route $(FINAL_INPUTS)); \
+	if $(call stamp_current,$(RESULTS)/6_final.odb,final); then \
+	  echo "final: up to date"; \
+	else \
+	  rm -f $(STAMPS)/final $(STAMPS)/views; \
+	  mkdir -p $(BACKEND)/final; \
+	  $(ORFS) RXB_REPORT_OUT=$(BACKEND)/final do-finish; \
+	  $(ORFS) do-gds; \
+	  $(call stamp_write,final); \
+	fi
+
+gds: final
+
+VIEWS          := $(CURDIR)/build/views
+VIEW_CORNERS   := WC TC BC
+
+# One session a corner: with several corners loaded, every view gets the
+# slow corner's clock-to-output. The views read the final SDC without its
+# driving cells, which write_timing_model would count into every arc.
+views: final
+	@$(call inputs_hash,$(STAMPS)/final flow/views.tcl); \
+	if $(call stamp_current,$(VIEWS)/rxb.lef,views); then \
+	  echo "views: up to date"; \
+	else \
+	  rm -f $(STAMPS)/views; \
+	  mkdir -p $(VIEWS) $(BACKEND)/views; \
+	  grep -v '^set_driving_cell' $(RESULTS)/6_final.sdc > $(BACKEND)/views/rxb_views.sdc; \
+	  for corner in $(VIEW_CORNERS); do \
+	    $(ORFS) CORNERS=$$corner RXB_VIEW_CORNER=$$corner RXB_VIEWS=$(VIEWS) \
+	      RXB_VIEW_SDC=$(BACKEND)/views/rxb_views.sdc RUN_LOG_NAME_STEM=views_$$corner run \
+	      RUN_SCRIPT=$(CURDIR)/flow/views.tcl > $(BACKEND)/views/views_$$corner.log 2>&1; \
+	    cp $(RESULTS)/6_final.spef $(VIEWS)/rxb_$$corner.spef; \
+	  done; \
+	  cp $(RESULTS)/6_final.gds $(VIEWS)/rxb.gds; \
+	  cp $(RESULTS)/6_final.v $(VIEWS)/rxb.v; \
+	  cp $(RESULTS)/6_final.sdc $(VIEWS)/rxb.sdc; \
+	  $(call stamp_write,views); \
+	fi
+
+picture: final
+	mkdir -p $(VIEWS)
+	klayout -zz -rd input=$(RESULTS)/6_final.gds -rd output=$(VIEWS)/rxb_layout.png \
+	  -r scripts/layout_picture.py
+
+# ======================================================================
+# ECO
+# ======================================================================
+
+# A scripted round on the routed database, written as 6_eco.odb beside
+# the stage's own results.
+eco: final
+	$(ORFS) RXB_REPORT_OUT=$(BACKEND)/eco RUN_LOG_NAME_STEM=6_eco run \
+	  RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
+
+# ======================================================================
+# Reports
+# ======================================================================
+
+# Each stage's report runs in a session of its own on the saved database,
+# so that it can be redone without the stage.
+STAGE          ?= cts
+report:
+	mkdir -p $(BACKEND)/$(STAGE)
+	$(ORFS) RXB_REPORT_OUT=$(BACKEND)/$(STAGE) RXB_STAGE=$(STAGE) \
+	  RUN_LOG_NAME_STEM=$(STAGE)_report run \
+	  RUN_SCRIPT=$(CURDIR)/flow/$(STAGE)_report.tcl > $(BACKEND)/$(STAGE)_report.log 2>&1
+
+signoff:
+	@echo "$@: this stage is not in the flow yet" >&2; exit 1
+
+# ======================================================================
+# Checks
+# ======================================================================
+
+check-floorplan: place
+	$(PYTHON) scripts/check_floorplan.py --config flow/config.mk \
+	  --floorplan $(FLOW_BUILD)/floorplan/rxb_floorplan.def \
+	  --placed $(FLOW_BUILD)/place/rxb_placed.def
+
+check-floorplan-selftest:
+	$(PYTHON) scripts/check_floorplan.py --selftest tests/cases/floorplan
+
+early: place
+	signoff run signoff/rxb.toml --early $(RESULTS)/3_place.odb
+
+clean-flow:
+	rm -rf $(WORK_HOME)/*/asap7/rxb/$(FLOW_VARIANT) $(FLOW_BUILD)
+
+# ======================================================================
+# Continuous integration and fragments
+# ======================================================================
+
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
+
+include scripts/scan_shift_sim.mk
+include flow/model.mk

@@ -1,0 +1,143 @@
+# ----------------------------------------------------------------------
+# config.mk
+# ORFS settings of the rxb block
+# ----------------------------------------------------------------------
+
+export RXB_ROOT               := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export RXB_FLOW               := $(RXB_ROOT)/flow
+
+export DESIGN_NAME             = rxb
+export DESIGN_NICKNAME         = rxb
+export PLATFORM                = asap7
+
+# ======================================================================
+# Libraries and corners
+# ======================================================================
+
+# The first flavour gives the flops and the clock buffers.
+export ASAP7_USE_VT            = LVT RVT SLVT
+
+export ADDITIONAL_LEFS         = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                                 $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
+export ADDITIONAL_LIBS         = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                                 $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib
+
+# Synthesis maps at SS; the later stages load all three corners. The
+# macros have one typical view, which serves every corner.
+export CORNER                  = WC
+export CORNERS                 = WC TC BC
+export WC_LIB_FILES            = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TC_LIB_FILES            = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export BC_LIB_FILES            = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The platform's *xp* pattern bars the HB delay cells everywhere. Hold
+# repair frees them around its own run (unset_dont_use, repair_timing
+# -hold, set_dont_use), so no other step can use them.
+export HOLD_DELAY_CELLS        = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R \
+                                 HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+
+# ======================================================================
+# Synthesis
+# ======================================================================
+
+RTL_FILES                     ?= $(RXB_ROOT)/rtl/rxb_pkg.sv \
+                                 $(filter-out %/rxb_pkg.sv,$(sort $(wildcard $(RXB_ROOT)/rtl/*.sv)))
+export VERILOG_FILES           = $(RTL_FILES)
+export SYNTH_HDL_FRONTEND      = slang
+export SDC_FILE                = $(RXB_FLOW)/rxb_flow.sdc
+
+# Yosys reads no SDC, so ABC gets the period directly.
+export ABC_CLOCK_PERIOD_IN_PS  = 941
+
+# The stock adder map (FAx1, HAxp5) is slow at this period.
+export ADDER_MAP_FILE          =
+export SYNTH_ARGS              = -noabc
+
+# ======================================================================
+# Floorplan
+# ======================================================================
+
+# DIE_AREA and CORE_AREA come from floorplan_size.tcl, on the command line.
+export MACRO_PLACEMENT_TCL     = $(RXB_FLOW)/floorplan.tcl
+export POST_FLOORPLAN_TCL      = $(RXB_FLOW)/floorplan_post.tcl
+export PDN_TCL                 = $(RXB_FLOW)/pdn.tcl
+
+export CORE_UTILIZATION_TARGET = 0.53
+export CORE_ASPECT_TARGET      = 4.0
+
+# Every macro is placed and fixed by the floorplan script; the stock
+# macro placer then only checks them against these halos.
+export MACRO_PLACE_HALO        = 2 2
+export MACRO_ROWS_HALO_X       = 2
+export MACRO_ROWS_HALO_Y       = 2
+
+export MIN_ROUTING_LAYER       = M2
+export MAX_ROUTING_LAYER       = M7
+export IO_PLACER_H             = M4 M6
+export IO_PLACER_V             = M5 M7
+
+# ======================================================================
+# Placement
+# ======================================================================
+
+export PLACE_DENSITY           = 0.62
+export GPL_TIMING_DRIVEN       = 1
+export GPL_ROUTABILITY_DRIVEN  = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(RXB_FLOW)/place_skip_io_post.tcl
+
+# The placed report stands in for the stock metrics, which take about
+# half a minute a stage.
+export SKIP_REPORT_METRICS     = 1
+
+# ======================================================================
+# Clock tree and later stages
+# ======================================================================
+
+# Port budgets follow the built tree, so the SDC is read again after it
+# and repair runs from there.
+export SKIP_CTS_REPAIR_TIMING  = 1
+export HOLD_SLACK_MARGIN       = 10
+export SETUP_SLACK_MARGIN      = 0
+# Settings below this line are read by the later stages alone, and the
+# early stages leave them out of their input hash.
+
+# ======================================================================
+# Clock tree
+# ======================================================================
+
+# SDC_FILE is unset once the tree is built, so the hooks read the
+# constraints under a name of their own.
+export RXB_SDC_FILE            = $(RXB_FLOW)/rxb_flow.sdc
+
+export PRE_CTS_TCL             = $(RXB_FLOW)/cts_pre.tcl
+export POST_CTS_TCL            = $(RXB_FLOW)/cts_post.tcl
+
+# The tree is estimated on M5 (19 ohm/um) rather than the platform's
+# 51 ohm/um, and built from one strong buffer.
+export RXB_CLOCK_LAYER         = M5
+export CTS_BUF_LIST            = BUFx12f_ASAP7_75t_L
+
+# Repair fixes the worst paths of every group and a quarter of the
+# other violating endpoints, which bounds its run time at this size.
+export TNS_END_PERCENT         = 25
+
+# ======================================================================
+# Global and detailed route
+# ======================================================================
+
+export PRE_GLOBAL_ROUTE_TCL    = $(RXB_FLOW)/route_pre_grt.tcl
+export POST_GLOBAL_ROUTE_TCL   = $(RXB_FLOW)/route_post_grt.tcl
+
+# Capacity kept free for the detailed router, by layer. The placer has
+# read the platform's 0.25 already; these apply to global routing alone.
+export RXB_LAYER_ADJUSTMENT    = M2 0.40 M3 0.30 M4 0.20 M5 0.10 M6 0.10 M7 0.10
+
+# ======================================================================
+# Finishing
+# ======================================================================
+
+export PRE_FINAL_REPORT_TCL    = $(RXB_FLOW)/final_pre.tcl
+export POST_FINAL_REPORT_TCL   = $(RXB_FLOW)/final_post.tcl
+
+# Extraction values for the power mesh, which the platform leaves at zero
+export RXB_MESH_RC             = M8 8.4e-3 M9 8.9e-3
