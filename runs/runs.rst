@@ -1,0 +1,30 @@
+.. ----------------------------------------------------------------------
+.. runs.rst
+.. Table of implementation runs
+.. ----------------------------------------------------------------------
+
+===================
+Euphrates-RXB runs
+===================
+
+1 Run table
+===========
+
+Each run of the flow that decided something is listed below with the stage
+it reached. Setup figures are at SS with the SDC of the functional mode.
+Until a clock tree exists they use ideal clocks and placement parasitics,
+before any setup repair. Hold is not judged before the tree. Overflow is the
+placer's routability estimate until a global route has run.
+
+=========== ============ ========= ========= ========== ========= ===== ============== ========================
+Run         Stage        WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC   Cell area um2  RTL
+=========== ============ ========= ========= ========== ========= ===== ============== ========================
+placement_1 place        -152.8    -115.2    not run    1.78%     --    11,350.5       as first written
+placement_2 place        -128.7    -65.0     not run    see rec.  --    10,917.3       pipe and allocator paths
+=========== ============ ========= ========= ========== ========= ===== ============== ========================
+
+2 Records
+=========
+
+* placement_1.rst: first synthesis and placement, size and depth.
+* placement_2.rst: after the first round of RTL timing work.
