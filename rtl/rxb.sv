@@ -183,12 +183,13 @@ module rxb #(
   // Pipes
   // ====================================================================
 
-  logic                                     intake_valid          [PIPES];
-  logic [1:0]                               intake_channel        [PIPES];
+  logic [CHANNELS-1:0]                      intake_valid          [PIPES];
   cell_t                                    intake_cell           [PIPES];
-  logic                                     intake_close          [PIPES];
+  logic [CHANNELS-1:0]                      intake_close          [PIPES];
   logic [CHANNELS-1:0][9:0]                 free_slots            [PIPES];
   logic [CHANNELS-1:0][6:0]                 free_descriptors      [PIPES];
+  logic [CHANNELS-1:0]                      slot_available_next   [PIPES];
+  logic [CHANNELS-1:0]                      descriptor_available_next [PIPES];
   logic                                     descriptor_queue_high [PIPES];
   logic [CHANNELS-1:0][9:0]                 buffer_region         [PIPES];
   logic [CHANNELS-1:0][6:0]                 buffer_desc           [PIPES];
@@ -214,11 +215,12 @@ module rxb #(
     .in_cell_data          (in0_cell_data),
     .in_credit             (in0_credit),
     .buffer_valid          (intake_valid[0]),
-    .buffer_channel        (intake_channel[0]),
     .buffer_cell           (intake_cell[0]),
     .buffer_close          (intake_close[0]),
     .free_slots            (free_slots[0]),
     .free_descriptors      (free_descriptors[0]),
+    .slot_available_next       (slot_available_next[0]),
+    .descriptor_available_next (descriptor_available_next[0]),
     .descriptor_queue_high (descriptor_queue_high[0]),
     .evt_orphan            (evt_orphan[0]),
     .evt_cut               (evt_cut[0]),
@@ -235,11 +237,12 @@ module rxb #(
     .region_size           (buffer_region[0]),
     .desc_size             (buffer_desc[0]),
     .intake_valid          (intake_valid[0]),
-    .intake_channel        (intake_channel[0]),
     .intake_cell           (intake_cell[0]),
     .intake_close          (intake_close[0]),
     .free_slots            (free_slots[0]),
     .free_descriptors      (free_descriptors[0]),
+    .slot_available_next       (slot_available_next[0]),
+    .descriptor_available_next (descriptor_available_next[0]),
     .descriptor_queue_high (descriptor_queue_high[0]),
     .pf_valid              (buffer_pf_valid[0]),
     .pf_cell               (buffer_pf_cell[0]),
@@ -260,11 +263,12 @@ module rxb #(
     .in_cell_data          (in1_cell_data),
     .in_credit             (in1_credit),
     .buffer_valid          (intake_valid[1]),
-    .buffer_channel        (intake_channel[1]),
     .buffer_cell           (intake_cell[1]),
     .buffer_close          (intake_close[1]),
     .free_slots            (free_slots[1]),
     .free_descriptors      (free_descriptors[1]),
+    .slot_available_next       (slot_available_next[1]),
+    .descriptor_available_next (descriptor_available_next[1]),
     .descriptor_queue_high (descriptor_queue_high[1]),
     .evt_orphan            (evt_orphan[1]),
     .evt_cut               (evt_cut[1]),
@@ -281,11 +285,12 @@ module rxb #(
     .region_size           (buffer_region[1]),
     .desc_size             (buffer_desc[1]),
     .intake_valid          (intake_valid[1]),
-    .intake_channel        (intake_channel[1]),
     .intake_cell           (intake_cell[1]),
     .intake_close          (intake_close[1]),
     .free_slots            (free_slots[1]),
     .free_descriptors      (free_descriptors[1]),
+    .slot_available_next       (slot_available_next[1]),
+    .descriptor_available_next (descriptor_available_next[1]),
     .descriptor_queue_high (descriptor_queue_high[1]),
     .pf_valid              (buffer_pf_valid[1]),
     .pf_cell               (buffer_pf_cell[1]),
@@ -306,11 +311,12 @@ module rxb #(
     .in_cell_data          (in2_cell_data),
     .in_credit             (in2_credit),
     .buffer_valid          (intake_valid[2]),
-    .buffer_channel        (intake_channel[2]),
     .buffer_cell           (intake_cell[2]),
     .buffer_close          (intake_close[2]),
     .free_slots            (free_slots[2]),
     .free_descriptors      (free_descriptors[2]),
+    .slot_available_next       (slot_available_next[2]),
+    .descriptor_available_next (descriptor_available_next[2]),
     .descriptor_queue_high (descriptor_queue_high[2]),
     .evt_orphan            (evt_orphan[2]),
     .evt_cut               (evt_cut[2]),
@@ -327,11 +333,12 @@ module rxb #(
     .region_size           (buffer_region[2]),
     .desc_size             (buffer_desc[2]),
     .intake_valid          (intake_valid[2]),
-    .intake_channel        (intake_channel[2]),
     .intake_cell           (intake_cell[2]),
     .intake_close          (intake_close[2]),
     .free_slots            (free_slots[2]),
     .free_descriptors      (free_descriptors[2]),
+    .slot_available_next       (slot_available_next[2]),
+    .descriptor_available_next (descriptor_available_next[2]),
     .descriptor_queue_high (descriptor_queue_high[2]),
     .pf_valid              (buffer_pf_valid[2]),
     .pf_cell               (buffer_pf_cell[2]),
@@ -352,11 +359,12 @@ module rxb #(
     .in_cell_data          (in3_cell_data),
     .in_credit             (in3_credit),
     .buffer_valid          (intake_valid[3]),
-    .buffer_channel        (intake_channel[3]),
     .buffer_cell           (intake_cell[3]),
     .buffer_close          (intake_close[3]),
     .free_slots            (free_slots[3]),
     .free_descriptors      (free_descriptors[3]),
+    .slot_available_next       (slot_available_next[3]),
+    .descriptor_available_next (descriptor_available_next[3]),
     .descriptor_queue_high (descriptor_queue_high[3]),
     .evt_orphan            (evt_orphan[3]),
     .evt_cut               (evt_cut[3]),
@@ -373,11 +381,12 @@ module rxb #(
     .region_size           (buffer_region[3]),
     .desc_size             (buffer_desc[3]),
     .intake_valid          (intake_valid[3]),
-    .intake_channel        (intake_channel[3]),
     .intake_cell           (intake_cell[3]),
     .intake_close          (intake_close[3]),
     .free_slots            (free_slots[3]),
     .free_descriptors      (free_descriptors[3]),
+    .slot_available_next       (slot_available_next[3]),
+    .descriptor_available_next (descriptor_available_next[3]),
     .descriptor_queue_high (descriptor_queue_high[3]),
     .pf_valid              (buffer_pf_valid[3]),
     .pf_cell               (buffer_pf_cell[3]),

@@ -17,12 +17,13 @@ module rxb_cell_buffer
   input  logic [CHANNELS-1:0][DESC_BITS:0]            desc_size,
 
   // Intake
-  input  logic                                        intake_valid,
-  input  logic [1:0]                                  intake_channel,
+  input  logic [CHANNELS-1:0]                         intake_valid,
   input  cell_t                                       intake_cell,
-  input  logic                                        intake_close,
+  input  logic [CHANNELS-1:0]                         intake_close,
   output logic [CHANNELS-1:0][SLOT_BITS:0]            free_slots,
   output logic [CHANNELS-1:0][DESC_BITS:0]            free_descriptors,
+  output logic [CHANNELS-1:0]                         slot_available_next,
+  output logic [CHANNELS-1:0]                         descriptor_available_next,
   output logic                                        descriptor_queue_high,
 
   // Switch side
@@ -143,7 +144,6 @@ module rxb_cell_buffer
   logic [1:0][ROW_BITS-1:0]             stage_row;
   logic [1:0][DATA_BITS-1:0]            stage_data;
   logic [1:0]                           stage_pending;
-  logic [$clog2(STAGE_ENTRIES+1)-1:0]   stage_count;
   logic                                 stage_full;
   logic                                 stage_tight;
   logic [DATA_BITS-1:0]                 stage_read_data;
@@ -161,7 +161,7 @@ module rxb_cell_buffer
   cell_t                                land_cell;
 
   // Banks and descriptor memory
-  logic [ROW_BITS-1:0]                  read_row;
+  logic [1:0][ROW_BITS-1:0]             bank_address;
   logic [1:0][DATA_BITS-1:0]            bank_read_data;
   logic                                 queue_head_valid;
   logic [DESC_BITS-1:0]                 memory_write_address;
@@ -233,8 +233,7 @@ module rxb_cell_buffer
   // arrives now, so with three entries held it needs an entry to write in
   // the other bank. A refill served from the stage is treated as a bank
   // read here, which keeps the staging lookup off the refill choice.
-  assign stage_full  = stage_count == ($bits(stage_count))'(STAGE_ENTRIES - 1);
-  assign stage_tight = intake_valid && stage_full;
+  assign stage_tight = (intake_valid != '0) && stage_full;
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_candidate
     logic waiting;
@@ -276,11 +275,9 @@ module rxb_cell_buffer
   assign bank_busy     = {reads_bank1 != '0, reads_bank0 != '0};
 
   always_comb begin
-    read_row = '0;
-    forward  = '0;
+    forward = '0;
     for (int c = 0; c < CHANNELS; c++) begin
-      read_row = read_row | ({ROW_BITS{select[c]}} & refill[c][SLOT_BITS-1:1]);
-      forward  = forward | ({STAGE_ENTRIES{refill_cell[c] && refill_hit[c]}} & refill_entry[c]);
+      forward = forward | ({STAGE_ENTRIES{refill_cell[c] && refill_hit[c]}} & refill_entry[c]);
     end
   end
 
@@ -298,8 +295,8 @@ module rxb_cell_buffer
     logic [PENDING_BITS-1:0] pending_less_one;
     logic [PENDING_BITS-1:0] pending_less_two;
 
-    assign accept    = intake_valid && (intake_channel == 2'(c));
-    assign close_cut = intake_close && (intake_channel == 2'(c));
+    assign accept    = intake_valid[c];
+    assign close_cut = intake_close[c];
     assign start     = intake_cell.start;
     assign last      = intake_cell.last;
 
@@ -619,6 +616,21 @@ module rxb_cell_buffer
     assign free_desc_gain  = free_desc_count[c] + (DESC_BITS+1)'(desc_release[c]);
     assign free_desc_start = free_desc_count[c] + (DESC_BITS+1)'(desc_release[c]) - 1'b1;
 
+    // Whether the free counts stay above zero after this edge, for the
+    // intake's accept register. Only the late pop comes in at the end.
+    logic slot_many;
+    logic slot_some;
+    logic desc_start_some;
+    logic desc_gain_some;
+
+    assign slot_many       = free_slot_count[c] > (SLOT_BITS+1)'(1);
+    assign slot_some       = free_slot_count[c] != '0;
+    assign desc_start_some = free_desc_start != '0;
+    assign desc_gain_some  = free_desc_gain != '0;
+
+    assign slot_available_next[c]       = pop_slot[c] || (accept ? slot_many : slot_some);
+    assign descriptor_available_next[c] = (accept && start) ? desc_start_some : desc_gain_some;
+
     always_ff @(posedge clk) begin
       if (rst) begin
         tail[c]            <= region_base[c][SLOT_BITS-1:0];
@@ -666,34 +678,14 @@ module rxb_cell_buffer
   // Descriptor queue and memory
   // ====================================================================
 
-  logic        push_first;
-  logic        push_second;
-  descriptor_t first_word;
-  descriptor_t second_word;
-
-  // Only the intake's channel can push, so its signals are OR-ed together
-  always_comb begin
-    push_first     = 1'b0;
-    push_second    = 1'b0;
-    first_word     = '0;
-    second_word    = '0;
-    for (int c = 0; c < CHANNELS; c++) begin
-      push_first     = push_first | open_to_queue[c] | single_to_queue[c];
-      push_second    = push_second | (open_to_queue[c] & single_to_queue[c]);
-      first_word     = first_word | ({$bits(descriptor_t){open_to_queue[c]}} & open_word[c])
-                                  | ({$bits(descriptor_t){single_to_queue[c] && !open_to_queue[c]}} & single_word[c]);
-      second_word    = second_word | ({$bits(descriptor_t){open_to_queue[c]}} & single_word[c]);
-    end
-  end
-
   rxb_descriptor_queue u_descriptor_queue (
     .clk            (clk),
     .rst            (rst),
     .scan_en        (scan_en),
-    .push_first     (push_first),
-    .first_word     (first_word),
-    .push_second    (push_second),
-    .second_word    (second_word),
+    .push_open      (open_to_queue),
+    .open_word      (open_word),
+    .push_single    (single_to_queue),
+    .single_word    (single_word),
     .pop            (memory_write),
     .head_valid     (queue_head_valid),
     .head_word      (queue_head_word),
@@ -757,7 +749,7 @@ module rxb_cell_buffer
     stage_push      = staged != '0;
     stage_push_slot = '0;
     for (int c = 0; c < CHANNELS; c++) begin
-      stage_push_slot = stage_push_slot | ({SLOT_BITS{intake_channel == 2'(c)}} & tail[c]);
+      stage_push_slot = stage_push_slot | ({SLOT_BITS{intake_valid[c]}} & tail[c]);
     end
   end
 
@@ -779,17 +771,29 @@ module rxb_cell_buffer
     .bank_row     (stage_row),
     .bank_data    (stage_data),
     .bank_pending (stage_pending),
-    .count        (stage_count),
+    .one_free     (stage_full),
     .read_entry   (land_entry),
     .read_data    (stage_read_data)
   );
+
+  // Each bank's address is formed from its own per-channel read flags, so
+  // that the late refill choice meets the row in one AND-OR level
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      bank_address[b] = {ROW_BITS{!bank_busy[b]}} & stage_row[b];
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      bank_address[0] = bank_address[0] | ({ROW_BITS{reads_bank0[c]}} & refill[c][SLOT_BITS-1:1]);
+      bank_address[1] = bank_address[1] | ({ROW_BITS{reads_bank1[c]}} & refill[c][SLOT_BITS-1:1]);
+    end
+  end
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     rxb_sram_256x128 u_bank (
       .clk        (clk),
       .enable     (bank_busy[b] || stage_write[b]),
       .write      (stage_write[b]),
-      .address    (bank_busy[b] ? read_row : stage_row[b]),
+      .address    (bank_address[b]),
       .write_data (stage_data[b]),
       .read_data  (bank_read_data[b])
     );
@@ -846,6 +850,8 @@ module rxb_cell_buffer
   for (genvar c = 0; c < CHANNELS; c++) begin : g_prefetch
     logic  landing;
 
+    // A bypass never meets a landing of the same channel, so the registered
+    // landing flag alone selects the new cell
     assign landing = land_select[c];
 
     rxb_prefetch #(
@@ -856,8 +862,8 @@ module rxb_cell_buffer
       .rst       (rst),
       .scan_en   (scan_en),
       .load      (bypass[c] || landing),
-      .load_cell (bypass[c] ? intake_cell : land_cell),
-      .load_slot (bypass[c] || !land_marker),
+      .load_cell (landing ? land_cell : intake_cell),
+      .load_slot (!landing || !land_marker),
       .pop       (pop[c]),
       .valid     (prefetch_valid[c]),
       .cells     (pf_cell[c]),

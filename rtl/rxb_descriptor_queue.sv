@@ -8,32 +8,35 @@ module rxb_descriptor_queue
 #(
   parameter int ENTRIES = 8
 ) (
-  input  logic                  clk,
-  input  logic                  rst,
-  input  logic                  scan_en,
+  input  logic                          clk,
+  input  logic                          rst,
+  input  logic                          scan_en,
 
-  // Up to two descriptors a cycle, first then second
-  input  logic                  push_first,
-  input  descriptor_t           first_word,
-  input  logic                  push_second,
-  input  descriptor_t           second_word,
+  // Per channel, the closing packet first, then a one-cell packet
+  input  logic [CHANNELS-1:0]           push_open,
+  input  descriptor_t [CHANNELS-1:0]    open_word,
+  input  logic [CHANNELS-1:0]           push_single,
+  input  descriptor_t [CHANNELS-1:0]    single_word,
 
   // Head, written to the memory when pop is high
-  input  logic                  pop,
-  output logic                  head_valid,
-  output descriptor_t           head_word,
-  output logic                  high
+  input  logic                          pop,
+  output logic                          head_valid,
+  output descriptor_t                   head_word,
+  output logic                          high
 );
 
   localparam int INDEX_BITS = $clog2(ENTRIES);
 
   descriptor_t [ENTRIES-1:0]         word;
   logic [INDEX_BITS-1:0]             head;
-  logic [INDEX_BITS-1:0]             tail;
-  logic [INDEX_BITS-1:0]             tail_plus;
+  logic [ENTRIES-1:0]                tail;
   logic [INDEX_BITS:0]               count;
+  logic                              push_first;
+  logic                              push_second;
 
-  assign tail_plus = tail + 1'b1;
+  // Only one channel pushes in a cycle
+  assign push_first  = (push_open | push_single) != '0;
+  assign push_second = (push_open & push_single) != '0;
 
   // ====================================================================
   // Pointers
@@ -42,12 +45,21 @@ module rxb_descriptor_queue
   always_ff @(posedge clk) begin
     if (rst) begin
       head  <= '0;
-      tail  <= '0;
       count <= '0;
     end else begin
       head  <= head + INDEX_BITS'(pop);
-      tail  <= tail + INDEX_BITS'(push_first) + INDEX_BITS'(push_second);
       count <= count + (INDEX_BITS+1)'(push_first) + (INDEX_BITS+1)'(push_second) - (INDEX_BITS+1)'(pop);
+    end
+  end
+
+  // The tail is one-hot, so that the late push flags meet no compare
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tail <= ENTRIES'(1);
+    end else if (push_second) begin
+      tail <= {tail[ENTRIES-3:0], tail[ENTRIES-1:ENTRIES-2]};
+    end else if (push_first) begin
+      tail <= {tail[ENTRIES-2:0], tail[ENTRIES-1]};
     end
   end
 
@@ -55,25 +67,42 @@ module rxb_descriptor_queue
   // Entries
   // ====================================================================
 
-  // A second descriptor only comes with a first one
+  // The late push flags select among words formed early, so that they
+  // pass through one AND-OR level only
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
-    logic        take_first;
-    logic        take_second;
-    logic        gated_clk;
-    descriptor_t word_reg;
+    logic                at_tail;
+    logic                at_tail_plus;
+    logic [CHANNELS-1:0] take_open;
+    logic [CHANNELS-1:0] take_single;
+    logic                gated_clk;
+    descriptor_t         word_next;
+    descriptor_t         word_reg;
 
-    assign take_first  = push_first && (tail == INDEX_BITS'(e));
-    assign take_second = push_second && (tail_plus == INDEX_BITS'(e));
+    assign at_tail      = tail[e];
+    assign at_tail_plus = tail[(e + ENTRIES - 1) % ENTRIES];
+
+    for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
+      assign take_open[c]   = push_open[c] && at_tail;
+      assign take_single[c] = push_single[c] && (push_open[c] ? at_tail_plus : at_tail);
+    end
+
+    always_comb begin
+      word_next = '0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        word_next = word_next | ({$bits(descriptor_t){take_open[c]}} & open_word[c])
+                              | ({$bits(descriptor_t){take_single[c]}} & single_word[c]);
+      end
+    end
 
     rxb_clock_gate u_clock_gate (
       .clk       (clk),
-      .enable    (take_first || take_second),
+      .enable    ((take_open | take_single) != '0),
       .scan_en   (scan_en),
       .gated_clk (gated_clk)
     );
 
     always_ff @(posedge gated_clk) begin
-      word_reg <= take_first ? first_word : second_word;
+      word_reg <= word_next;
     end
 
     assign word[e] = word_reg;

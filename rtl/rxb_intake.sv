@@ -20,12 +20,13 @@ module rxb_intake
   output logic [CHANNELS-1:0]                 in_credit,
 
   // Cell buffer
-  output logic                                buffer_valid,
-  output logic [1:0]                          buffer_channel,
+  output logic [CHANNELS-1:0]                 buffer_valid,
   output cell_t                               buffer_cell,
-  output logic                                buffer_close,
+  output logic [CHANNELS-1:0]                 buffer_close,
   input  logic [CHANNELS-1:0][SLOT_BITS:0]    free_slots,
   input  logic [CHANNELS-1:0][DESC_BITS:0]    free_descriptors,
+  input  logic [CHANNELS-1:0]                 slot_available_next,
+  input  logic [CHANNELS-1:0]                 descriptor_available_next,
   input  logic                                descriptor_queue_high,
 
   // Events
@@ -49,12 +50,22 @@ module rxb_intake
   logic [1:0]           pin_dest;
   logic [1:0]           pin_pass;
   logic [DATA_BITS-1:0] pin_data;
+  logic [CHANNELS-1:0]  pin_channel;
+  logic [CHANNELS-1:0]  pin_first;
 
+  // The channel is decoded at the pins, so that later stages get one flag
+  // per channel instead of the pass count
   always_ff @(posedge clk) begin
     if (rst) begin
-      pin_valid <= 1'b0;
+      pin_valid   <= 1'b0;
+      pin_channel <= '0;
+      pin_first   <= '0;
     end else begin
       pin_valid <= in_cell_valid;
+      for (int c = 0; c < CHANNELS; c++) begin
+        pin_channel[c] <= in_cell_valid && (in_cell_pass == 2'(c));
+        pin_first[c]   <= in_cell_valid && (in_cell_pass == 2'(c)) && in_cell_start;
+      end
     end
   end
 
@@ -77,77 +88,92 @@ module rxb_intake
   logic                                illegal_open;
 
   logic                  legal;
-  logic                  channel_open;
-  logic [COUNT_BITS-1:0] channel_count;
-  logic [1:0]            channel_dest;
-  logic                  slot_free;
-  logic                  descriptor_free;
-  logic                  length_limit;
-  logic                  take_start;
-  logic                  take_middle;
+  logic                  orphan_legal;
+  logic [CHANNELS-1:0]   length_limit;
+  logic [CHANNELS-1:0]   take_start;
+  logic [CHANNELS-1:0]   take_middle;
+  logic [CHANNELS-1:0]   open_next;
+  logic [CHANNELS-1:0]   take;
+  logic [CHANNELS-1:0]   cut_by_start;
+  logic [CHANNELS-1:0]   cut_by_length;
+  logic [CHANNELS-1:0]   cell_last;
   logic                  drop_orphan;
   logic                  drop_illegal;
   logic                  drop_overflow;
-  logic                  cut_by_start;
-  logic                  cut_by_length;
-  logic                  cell_last;
+  logic [1:0]            channel_dest;
 
-  // Channel lookups
-  assign legal           = pin_pass != 2'd3;
-  assign channel_open    = legal && open_packet[pin_pass];
-  assign channel_count   = legal ? open_count[pin_pass] : '0;
-  assign channel_dest    = legal ? open_dest[pin_pass] : 2'd0;
-  assign slot_free       = legal && (free_slots[pin_pass] != '0);
-  assign descriptor_free = legal && (free_descriptors[pin_pass] != '0);
-  assign length_limit    = channel_count == LAST_COUNT;
+  assign legal = pin_pass != 2'd3;
 
-  // Start cells need a slot and a descriptor entry, later cells a slot
-  assign take_start    = pin_valid && legal && pin_start && slot_free && descriptor_free;
-  assign take_middle   = pin_valid && legal && !pin_start && channel_open && slot_free;
-  assign drop_overflow = pin_valid && legal && (pin_start || channel_open) && !(take_start || take_middle);
+  // The accept decision is taken at the pin register, from the pins and
+  // from the next state of the open flags and of the buffer's free counts,
+  // so that the buffer's many loads start from a register. Start cells
+  // need a slot and a descriptor entry, later cells a slot.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      take_start  <= '0;
+      take_middle <= '0;
+    end else begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        take_start[c]  <= in_cell_valid && (in_cell_pass == 2'(c)) && in_cell_start && slot_available_next[c] && descriptor_available_next[c];
+        take_middle[c] <= in_cell_valid && (in_cell_pass == 2'(c)) && !in_cell_start && open_next[c] && slot_available_next[c];
+      end
+    end
+  end
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_check
+    assign take[c]            = take_start[c] || take_middle[c];
+    assign cut_by_start[c]    = pin_first[c] && open_packet[c];
+    assign cut_by_length[c]   = take_middle[c] && length_limit[c] && !pin_end;
+    assign cell_last[c]       = pin_end || (take_middle[c] && length_limit[c]);
+  end
+
+  assign drop_overflow = ((pin_channel & (open_packet | {CHANNELS{pin_start}}) & ~take) != '0);
 
   // Cells that never reach the buffer
+  assign orphan_legal = (pin_channel & ~open_packet) != '0;
   assign drop_illegal = pin_valid && !legal && pin_start;
-  assign drop_orphan  = pin_valid && !pin_start && (legal ? !channel_open : !illegal_open);
-
-  // Cuts
-  assign cut_by_start  = pin_valid && legal && pin_start && channel_open;
-  assign cut_by_length = take_middle && length_limit && !pin_end;
-  assign cell_last     = pin_end || (take_middle && length_limit);
+  assign drop_orphan  = pin_valid && !pin_start && (legal ? orphan_legal : !illegal_open);
 
   // ====================================================================
   // Open packets
   // ====================================================================
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      open_next[c] = open_packet[c];
+      if (pin_channel[c]) begin
+        if (take[c]) begin
+          open_next[c] = !cell_last[c];
+        end else if (pin_start) begin
+          open_next[c] = 1'b0;
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       open_packet  <= '0;
       illegal_open <= 1'b0;
     end else begin
-      for (int c = 0; c < CHANNELS; c++) begin
-        if (pin_valid && legal && (pin_pass == 2'(c))) begin
-          if (take_start || take_middle) begin
-            open_packet[c] <= !cell_last;
-          end else if (pin_start) begin
-            open_packet[c] <= 1'b0;
-          end
-        end
-      end
+      open_packet <= open_next;
       if (pin_valid && !legal && (pin_start || pin_end)) begin
         illegal_open <= pin_start && !pin_end;
       end
     end
   end
 
+  // length_limit is kept equal to open_count at its last value, so that
+  // the late accept flag meets a register and not a wide compare
   always_ff @(posedge clk) begin
     for (int c = 0; c < CHANNELS; c++) begin
-      if (pin_pass == 2'(c)) begin
-        if (take_start) begin
-          open_count[c] <= 'd1;
-          open_dest[c]  <= pin_dest;
-        end else if (take_middle) begin
-          open_count[c] <= open_count[c] + 1'b1;
-        end
+      if (take_start[c]) begin
+        open_count[c]   <= 'd1;
+        open_dest[c]    <= pin_dest;
+        length_limit[c] <= COUNT_BITS'(1) == LAST_COUNT;
+      end else if (take_middle[c]) begin
+        open_count[c]   <= open_count[c] + 1'b1;
+        length_limit[c] <= open_count[c] == LAST_COUNT - 1'b1;
       end
     end
   end
@@ -158,12 +184,13 @@ module rxb_intake
 
   // Empty bytes count on the end cell alone, and every cell carries the
   // packet's destination from its start cell
-  assign buffer_valid       = take_start || take_middle;
-  assign buffer_channel     = pin_pass;
+  assign channel_dest = legal ? open_dest[pin_pass] : 2'd0;
+
+  assign buffer_valid       = take;
   assign buffer_close       = cut_by_start;
   assign buffer_cell.start  = pin_start;
-  assign buffer_cell.last   = cell_last;
-  assign buffer_cell.error  = cut_by_length;
+  assign buffer_cell.last   = pin_end || ((take_middle & length_limit) != '0);
+  assign buffer_cell.error  = cut_by_length != '0;
   assign buffer_cell.empty  = pin_end ? pin_empty : 4'd0;
   assign buffer_cell.dest   = pin_start ? pin_dest : channel_dest;
   assign buffer_cell.pass   = pin_pass;
@@ -181,7 +208,7 @@ module rxb_intake
       evt_overflow <= 1'b0;
     end else begin
       evt_orphan   <= drop_orphan;
-      evt_cut      <= cut_by_start || cut_by_length;
+      evt_cut      <= (cut_by_start | cut_by_length) != '0;
       evt_illegal  <= drop_illegal;
       evt_overflow <= drop_overflow;
     end
@@ -215,7 +242,7 @@ module rxb_intake
     logic descriptor_room;
     logic slot_room;
 
-    assign arrival         = pin_valid && (pin_pass == 2'(c));
+    assign arrival         = pin_channel[c];
     assign slot_room       = held[c] < free_slots[c];
     assign descriptor_room = held[c] < (SLOT_BITS+1)'(free_descriptors[c]);
     assign credit_room[c]  = slot_room && descriptor_room;

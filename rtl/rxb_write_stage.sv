@@ -31,7 +31,7 @@ module rxb_write_stage
   output logic [1:0][SLOT_BITS-2:0]            bank_row,
   output logic [1:0][DATA_BITS-1:0]            bank_data,
   output logic [1:0]                           bank_pending,
-  output logic [$clog2(ENTRIES+1)-1:0]         count,
+  output logic                                 one_free,
 
   // Data of an entry served in the previous cycle
   input  logic [ENTRIES-1:0]                   read_entry,
@@ -44,7 +44,10 @@ module rxb_write_stage
   logic [ENTRIES-1:0][ENTRIES-1:0]   older;
   logic [ENTRIES-1:0]                allocate;
   logic [ENTRIES-1:0]                leave;
+  logic [ENTRIES-1:0]                valid_next;
+  logic [$clog2(ENTRIES+1)-1:0]      count_next;
   logic [1:0][ENTRIES-1:0]           oldest;
+  logic [1:0][ENTRIES-1:0]           in_bank;
 
   // ====================================================================
   // Allocation
@@ -72,10 +75,10 @@ module rxb_write_stage
       logic [ENTRIES-1:0] blocker;
 
       for (genvar f = 0; f < ENTRIES; f++) begin : g_other
-        assign blocker[f] = valid[f] && (slot[f][0] == 1'(b)) && older[f][e];
+        assign blocker[f] = in_bank[b][f] && older[f][e];
       end
 
-      assign oldest[b][e] = valid[e] && (slot[e][0] == 1'(b)) && (blocker == '0);
+      assign oldest[b][e] = in_bank[b][e] && (blocker == '0);
     end
 
     always_comb begin
@@ -87,7 +90,7 @@ module rxb_write_stage
       end
     end
 
-    assign bank_pending[b] = oldest[b] != '0;
+    assign bank_pending[b] = in_bank[b] != '0;
     assign bank_write[b]   = bank_pending[b] && !bank_busy[b];
   end
 
@@ -99,11 +102,42 @@ module rxb_write_stage
     assign leave[e] = (oldest[0][e] && bank_write[0]) || (oldest[1][e] && bank_write[1]) || forward[e];
   end
 
+  assign valid_next = (valid & ~leave) | allocate;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       valid <= '0;
     end else begin
-      valid <= (valid & ~leave) | allocate;
+      valid <= valid_next;
+    end
+  end
+
+  // The refill choice needs to know early whether exactly one entry is
+  // free, so that flag is registered from the next entry state
+  always_comb begin
+    count_next = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      count_next = count_next + ($bits(count_next))'(valid_next[e]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      one_free <= 1'b0;
+    end else begin
+      one_free <= count_next == ($bits(count_next))'(ENTRIES - 1);
+    end
+  end
+
+  // Valid entries of each bank, kept apart from the slot so that the bank
+  // choice does not wait for the slot register and its compare
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_bank <= '0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        in_bank[b] <= (in_bank[b] & ~leave) | (allocate & {ENTRIES{push_slot[0] == 1'(b)}});
+      end
     end
   end
 
@@ -158,13 +192,6 @@ module rxb_write_stage
     read_data = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       read_data = read_data | ({DATA_BITS{read_entry[e]}} & data[e]);
-    end
-  end
-
-  always_comb begin
-    count = '0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      count = count + ($bits(count))'(valid[e]);
     end
   end
 

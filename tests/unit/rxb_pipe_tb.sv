@@ -26,13 +26,14 @@ module rxb_pipe_tb;
   logic [1:0]                          in_pass;
   logic [DATA_BITS-1:0]                in_data;
   logic [CHANNELS-1:0]                 credit;
-  logic                                buffer_valid;
-  logic [1:0]                          buffer_channel;
+  logic [CHANNELS-1:0]                 buffer_valid;
   cell_t                               buffer_cell;
-  logic                                buffer_close;
+  logic [CHANNELS-1:0]                 buffer_close;
   logic [CHANNELS-1:0][SLOT_BITS:0]    free_slots;
   logic [CHANNELS-1:0][DESC_BITS:0]    free_descriptors;
   logic                                queue_high;
+  logic [CHANNELS-1:0]                 slot_available_next;
+  logic [CHANNELS-1:0]                 descriptor_available_next;
   logic                                evt_orphan;
   logic                                evt_cut;
   logic                                evt_illegal;
@@ -58,11 +59,12 @@ module rxb_pipe_tb;
     .in_cell_data          (in_data),
     .in_credit             (credit),
     .buffer_valid          (buffer_valid),
-    .buffer_channel        (buffer_channel),
     .buffer_cell           (buffer_cell),
     .buffer_close          (buffer_close),
     .free_slots            (free_slots),
     .free_descriptors      (free_descriptors),
+    .slot_available_next       (slot_available_next),
+    .descriptor_available_next (descriptor_available_next),
     .descriptor_queue_high (queue_high),
     .evt_orphan            (evt_orphan),
     .evt_cut               (evt_cut),
@@ -79,11 +81,12 @@ module rxb_pipe_tb;
     .region_size           (region_size),
     .desc_size             (desc_size),
     .intake_valid          (buffer_valid),
-    .intake_channel        (buffer_channel),
     .intake_cell           (buffer_cell),
     .intake_close          (buffer_close),
     .free_slots            (free_slots),
     .free_descriptors      (free_descriptors),
+    .slot_available_next       (slot_available_next),
+    .descriptor_available_next (descriptor_available_next),
     .descriptor_queue_high (queue_high),
     .pf_valid              (pf_valid),
     .pf_cell               (pf_cell),
