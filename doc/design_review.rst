@@ -212,3 +212,39 @@ A second reading of the plan, after the fixes above, found the cases below.
      - Two further flip-flops follow each synchroniser, so assertion is
        synchronous too (specification, section 6.3).
      - ``test=reset_core``, and sign-off's ``crossings`` check
+
+4 Protocol models
+=================
+
+The Murphi models of ``make model`` found the cases below in the rules as
+they stood, each as a counterexample.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 16
+     - Reset between a grant and the first cell. A one-cell packet from a
+       south pipe is granted on a north output, and ``rst_south_n`` falls
+       before the cell leaves. Closing the packet sends a lone cell with end
+       and error, which the ingress sees as a cell without an open packet.
+     - medium
+     - A granted packet with no cell sent is not closed. Its grant is
+       dropped and nothing is sent (interface datasheet, section 11).
+     - ``make model`` (message model with resets),
+       ``tests/cases/model_cut_before_first_cell.txt``
+   * - 17
+     - Descriptor read before its write. A one-cell packet staged behind a
+       full prefetch is refilled in the cycle after its end cell, while its
+       descriptor still waits in the write queue, so the memory read
+       returns stale data.
+     - high
+     - A refill whose descriptor has not yet been written takes it from
+       registers (the queue or the packet registers), never from the memory.
+     - ``make model`` (cell buffer model),
+       ``tests/cases/model_descriptor_forward.txt``, ``test=one_cell``

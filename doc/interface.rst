@@ -150,6 +150,16 @@ descriptor entries. Credits held back are returned, one a cycle, as room
 frees. No credit is returned while the descriptor write queue holds more than
 four of its eight entries.
 
+Seen at the pins, these rules bound the credits of channel c that the
+egress pipe holds (received and not yet spent) as follows. They plus the
+cells of channel c in the block (received and neither delivered nor dropped)
+never exceed the region size plus ``PREFETCH_DEPTH``, since a cell in the
+head prefetch no longer holds a slot. They plus the packets of channel c
+whose end cell has been received and not yet delivered never exceed the
+descriptor share plus ``PREFETCH_DEPTH`` plus 3, since a packet gives its
+entry back before its cells leave the prefetch, the crossbar register and
+the pins. No cell sent within these rules is ever dropped as an overflow.
+
 After its domain leaves reset the egress pipe holds no credit. Once the
 quiet period of section 8 has passed, the intake returns credits one per
 cycle and per channel until the egress pipe holds the smaller of the region
@@ -309,9 +319,14 @@ entry in its channel
 10.1 Access
 -----------
 
-Registers are 32 bits wide at word addresses. A transfer completes in its
-access phase with ``apb_pready`` high, except while the register file is in
-reset (section 8). Writes honour ``apb_pstrb`` byte by byte, and the resulting
+Registers are 32 bits wide at word addresses. Every transfer has at least
+one wait state: ``apb_pready`` rises in the second cycle of the access phase
+at the earliest. A legal write to a configuration register waits further,
+until both core domains have seen the write's update flag rise and fall,
+which takes about seven ``clk_apb`` cycles and never more than 16. A read of
+an event counter or a probe sample right after the register file leaves
+reset waits until the first copy from the core domains has arrived. While
+the register file is in reset no transfer completes (section 8). Writes honour ``apb_pstrb`` byte by byte, and the resulting
 word is then checked. ``apb_pslverr`` is set, and nothing changes, for a
 write of an illegal value, a write to a read-only register and any access to
 an address not listed below. Reads of unlisted addresses return zero.

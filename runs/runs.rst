@@ -21,6 +21,7 @@ Run         Stage        WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC   Cell are
 =========== ============ ========= ========= ========== ========= ===== ============== ========================
 placement_1 place        -152.8    -115.2    not run    1.78%     --    11,350.5       as first written
 placement_2 place        -128.7    -65.0     not run    see rec.  --    10,917.3       pipe and allocator paths
+placement_3 place        -68.0     -4.7      not run    0.177     --    10,925.0       one-hot hand-over, 56566be
 =========== ============ ========= ========= ========== ========= ===== ============== ========================
 
 2 Records
@@ -28,3 +29,4 @@ placement_2 place        -128.7    -65.0     not run    see rec.  --    10,917.3
 
 * placement_1.rst: first synthesis and placement, size and depth.
 * placement_2.rst: after the first round of RTL timing work.
+* placement_3.rst: after the second round, with the placed picture.
