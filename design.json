@@ -72,7 +72,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=contention",
+      "+test=deadlock",
+      "+test=one_cell",
+      "+test=max_length",
+      "+test=apb",
+      "+test=errors",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=order"
     ]
   },
   "spec": "doc/spec.rst",

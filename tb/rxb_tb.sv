@@ -1,0 +1,1770 @@
+// ----------------------------------------------------------------------
+// rxb_tb.sv
+// Self-checking top-level testbench of rxb
+// ----------------------------------------------------------------------
+
+module rxb_tb;
+
+  import rxb_ref::*;
+
+  // ====================================================================
+  // Clocks, resets and pins
+  // ====================================================================
+
+  logic clk_n    = 1'b0;
+  logic clk_s    = 1'b0;
+  logic clk_apb  = 1'b0;
+  logic scan_clk = 1'b0;
+
+  logic rst_north_n = 1'b0;
+  logic rst_south_n = 1'b0;
+  logic rst_apb_n   = 1'b0;
+
+  logic [3:0]        in_valid;
+  logic [3:0]        in_start;
+  logic [3:0]        in_end;
+  logic [3:0][3:0]   in_empty;
+  logic [3:0][1:0]   in_dest;
+  logic [3:0][1:0]   in_pass;
+  logic [3:0][127:0] in_data;
+  logic [3:0][2:0]   in_credit;
+
+  logic [3:0]        out_valid;
+  logic [3:0]        out_start;
+  logic [3:0]        out_end;
+  logic [3:0]        out_error;
+  logic [3:0][3:0]   out_empty;
+  logic [3:0][1:0]   out_pass;
+  logic [3:0][127:0] out_data;
+  logic [3:0][2:0]   out_credit;
+
+  logic        apb_psel    = 1'b0;
+  logic        apb_penable = 1'b0;
+  logic        apb_pwrite  = 1'b0;
+  logic [11:0] apb_paddr   = '0;
+  logic [31:0] apb_pwdata  = '0;
+  logic [3:0]  apb_pstrb   = '0;
+  logic [2:0]  apb_pprot   = '0;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+  logic        apb_irq;
+
+  logic [15:0] scan_out;
+
+  initial begin
+    in_valid   = '0;
+    in_start   = '0;
+    in_end     = '0;
+    in_empty   = '0;
+    in_dest    = '0;
+    in_pass    = '0;
+    in_data    = '0;
+    out_credit = '0;
+  end
+
+  // Both core clocks switch in one process, so that no edge of one falls
+  // between the edges of the other in a zero-delay simulation
+  real core_high_ns;
+  real core_low_ns;
+
+  initial begin
+    real period_ns;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.941;
+    core_high_ns = $rtoi(period_ns * 500.0 + 0.5) / 1000.0;
+    core_low_ns  = $rtoi(period_ns * 1000.0 + 0.5) / 1000.0 - core_high_ns;
+    forever begin
+      #(core_low_ns);
+      clk_n = 1'b1;
+      clk_s = 1'b1;
+      #(core_high_ns);
+      clk_n = 1'b0;
+      clk_s = 1'b0;
+    end
+  end
+
+  initial begin
+    #1.3;
+    forever begin
+      #5.0 clk_apb = ~clk_apb;
+    end
+  end
+
+  // ====================================================================
+  // Device under test
+  // ====================================================================
+
+  rxb dut (
+    .clk_n          (clk_n),
+    .clk_s          (clk_s),
+    .clk_apb        (clk_apb),
+    .scan_clk       (scan_clk),
+    .rst_north_n    (rst_north_n),
+    .rst_south_n    (rst_south_n),
+    .rst_apb_n      (rst_apb_n),
+    .in0_cell_valid (in_valid[0]),
+    .in0_cell_start (in_start[0]),
+    .in0_cell_end   (in_end[0]),
+    .in0_cell_empty (in_empty[0]),
+    .in0_cell_dest  (in_dest[0]),
+    .in0_cell_pass  (in_pass[0]),
+    .in0_cell_data  (in_data[0]),
+    .in0_credit     (in_credit[0]),
+    .in1_cell_valid (in_valid[1]),
+    .in1_cell_start (in_start[1]),
+    .in1_cell_end   (in_end[1]),
+    .in1_cell_empty (in_empty[1]),
+    .in1_cell_dest  (in_dest[1]),
+    .in1_cell_pass  (in_pass[1]),
+    .in1_cell_data  (in_data[1]),
+    .in1_credit     (in_credit[1]),
+    .in2_cell_valid (in_valid[2]),
+    .in2_cell_start (in_start[2]),
+    .in2_cell_end   (in_end[2]),
+    .in2_cell_empty (in_empty[2]),
+    .in2_cell_dest  (in_dest[2]),
+    .in2_cell_pass  (in_pass[2]),
+    .in2_cell_data  (in_data[2]),
+    .in2_credit     (in_credit[2]),
+    .in3_cell_valid (in_valid[3]),
+    .in3_cell_start (in_start[3]),
+    .in3_cell_end   (in_end[3]),
+    .in3_cell_empty (in_empty[3]),
+    .in3_cell_dest  (in_dest[3]),
+    .in3_cell_pass  (in_pass[3]),
+    .in3_cell_data  (in_data[3]),
+    .in3_credit     (in_credit[3]),
+    .out0_cell_valid(out_valid[0]),
+    .out0_cell_start(out_start[0]),
+    .out0_cell_end  (out_end[0]),
+    .out0_cell_error(out_error[0]),
+    .out0_cell_empty(out_empty[0]),
+    .out0_cell_pass (out_pass[0]),
+    .out0_cell_data (out_data[0]),
+    .out0_credit    (out_credit[0]),
+    .out1_cell_valid(out_valid[1]),
+    .out1_cell_start(out_start[1]),
+    .out1_cell_end  (out_end[1]),
+    .out1_cell_error(out_error[1]),
+    .out1_cell_empty(out_empty[1]),
+    .out1_cell_pass (out_pass[1]),
+    .out1_cell_data (out_data[1]),
+    .out1_credit    (out_credit[1]),
+    .out2_cell_valid(out_valid[2]),
+    .out2_cell_start(out_start[2]),
+    .out2_cell_end  (out_end[2]),
+    .out2_cell_error(out_error[2]),
+    .out2_cell_empty(out_empty[2]),
+    .out2_cell_pass (out_pass[2]),
+    .out2_cell_data (out_data[2]),
+    .out2_credit    (out_credit[2]),
+    .out3_cell_valid(out_valid[3]),
+    .out3_cell_start(out_start[3]),
+    .out3_cell_end  (out_end[3]),
+    .out3_cell_error(out_error[3]),
+    .out3_cell_empty(out_empty[3]),
+    .out3_cell_pass (out_pass[3]),
+    .out3_cell_data (out_data[3]),
+    .out3_credit    (out_credit[3]),
+    .apb_psel       (apb_psel),
+    .apb_penable    (apb_penable),
+    .apb_pwrite     (apb_pwrite),
+    .apb_paddr      (apb_paddr),
+    .apb_pwdata     (apb_pwdata),
+    .apb_pstrb      (apb_pstrb),
+    .apb_pprot      (apb_pprot),
+    .apb_prdata     (apb_prdata),
+    .apb_pready     (apb_pready),
+    .apb_pslverr    (apb_pslverr),
+    .apb_irq        (apb_irq),
+    .scan_en        (1'b0),
+    .scan_mode      (1'b0),
+    .scan_in        (16'h0000),
+    .scan_out       (scan_out)
+  );
+
+  // ====================================================================
+  // Run state
+  // ====================================================================
+
+  model  ref_model;
+  string test_name;
+  int    seed;
+  bit    trace;
+  int    errors;
+  longint cycle;
+  longint cycle_limit;
+  event   cycle_done;
+
+  // Reset tracking per core domain (0 north, 1 south)
+  longint fall_cycle [2];
+  longint rise_cycle [2];
+  bit     flushed    [2];
+
+  // Egress pipe models
+  typedef struct packed {
+    logic [1:0] kind;
+    cell_t      item;
+  } send_t;
+
+  localparam logic [1:0] CREDITED   = 2'd0;
+  localparam logic [1:0] UNCREDITED = 2'd1;
+  localparam logic [1:0] FREE       = 2'd2;
+
+  send_t  egress_queue   [4][4][$];
+  send_t  captured       [4];
+  bit     captured_valid [4];
+  int     egress_credit  [4][3];
+  bit     cap_reported   [4][3];
+  int     egress_pointer [4];
+  int     egress_gap_pct [4];
+  bit     egress_hold    [4][4];
+  bit     overflow_go    [4];
+  bit     idle_junk;
+  int     packet_serial;
+  longint last_send      [4];
+  int     sends          [4];
+
+  // Traffic generators
+  int gen_mode      [4];
+  int gen_dest      [4];
+  int gen_dest_mask [4];
+  int gen_channels  [4];
+  int gen_min_len   [4];
+  int gen_max_len   [4];
+
+  // Ingress pipe models
+  longint credit_due     [4][4][$];
+  int     ingress_count  [4][3];
+  bit     ingress_stall  [4][3];
+  int     ingress_release[4][3];
+  int     delay_min      [4];
+  int     delay_max      [4];
+  int     skip_pct       [4];
+  longint port_cells     [4];
+  longint channel_cells  [4][3];
+  longint first_cell_after[4];
+
+  // Held output values
+  logic [139:0] out_last [4];
+
+  // Throughput window
+  longint window_start;
+  longint window_cells;
+  localparam int WINDOW = 2000;
+
+  // A packet gives its descriptor entry back before its cells have left the
+  // prefetch, the crossbar register and the pins (interface datasheet, 4)
+  localparam int DESCRIPTOR_SLACK = rxb_pkg::PREFETCH_DEPTH_DEFAULT + 3;
+
+  // Credit latency probe
+  longint credit_probe_cycle [4];
+  longint credit_probe_seen  [4];
+
+  // ====================================================================
+  // Reporting
+  // ====================================================================
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 12) begin
+      $display("ERROR cycle %0d: %s", cycle, text);
+    end
+    if (errors == 40) begin
+      $display("ERROR too many errors, stopping");
+      $display("BENCH FAIL %s", test_name);
+      $finish;
+    end
+  endfunction
+
+  task automatic finish_run();
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) begin
+      $display("test %s: %0d cells delivered, no error", test_name, ref_model.delivered);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    end
+    $finish;
+  endtask
+
+  // ====================================================================
+  // Domains
+  // ====================================================================
+
+  function automatic logic reset_pin(int domain);
+    return domain == 0 ? rst_north_n : rst_south_n;
+  endfunction
+
+  // No cell and no credit may leave a core domain from the third edge
+  // after its reset pin falls until 16 cycles after the pin rises
+  function automatic bit quiet(int domain);
+    if (!reset_pin(domain)) return cycle >= fall_cycle[domain] + 4;
+    return cycle < rise_cycle[domain] + 17;
+  endfunction
+
+  task automatic core_reset_assert(int domain);
+    if (domain == 0) rst_north_n <= 1'b0;
+    else rst_south_n <= 1'b0;
+    fall_cycle[domain] = cycle;
+    flushed[domain]    = 0;
+    for (int p = 0; p < 4; p++) begin
+      if (domain_of(p) == domain) ref_model.source_cut(p);
+    end
+  endtask
+
+  // Drive the release at a negedge; the domain copies its configuration
+  task automatic core_reset_release(int domain);
+    if (domain == 0) rst_north_n <= 1'b1;
+    else rst_south_n <= 1'b1;
+    rise_cycle[domain] = cycle;
+    ref_model.apply_configuration(domain);
+    for (int q = 0; q < 4; q++) begin
+      if (domain_of(q) == domain) begin
+        for (int c = 0; c < 3; c++) begin
+          ingress_count[q][c] = ref_model.delivery_limit(q, c);
+          credit_due[q][c]    = {};
+        end
+        first_cell_after[q] = -1;
+      end
+    end
+  endtask
+
+  // ====================================================================
+  // Per-cycle models and checks
+  // ====================================================================
+
+  function automatic logic [127:0] cell_data(int pipe, int channel, int serial, int index);
+    return {4'hC, pipe[3:0], channel[3:0], 4'h0, serial[23:0], index[15:0],
+            $urandom(), $urandom(), 8'($urandom())};
+  endfunction
+
+  function automatic void queue_packet(int pipe, int destination, int channel, int length,
+                                       logic [1:0] kind = CREDITED);
+    send_t entry;
+    int    stream;
+    packet_serial++;
+    stream = channel;
+    for (int i = 0; i < length; i++) begin
+      entry.kind       = kind;
+      entry.item       = '0;
+      entry.item.start = i == 0;
+      entry.item.last  = i == length - 1;
+      entry.item.empty = 4'($urandom());
+      entry.item.dest  = i == 0 ? 2'(destination) : 2'($urandom());
+      entry.item.pass  = 2'(channel);
+      entry.item.data  = cell_data(pipe, channel, packet_serial, i);
+      egress_queue[pipe][stream].push_back(entry);
+    end
+  endfunction
+
+  function automatic void queue_cell(int pipe, cell_t item, logic [1:0] kind = CREDITED);
+    send_t entry;
+    entry.kind = kind;
+    entry.item = item;
+    egress_queue[pipe][item.pass].push_back(entry);
+  endfunction
+
+  function automatic int pick(int low, int high);
+    return low + int'($urandom_range(high - low, 0));
+  endfunction
+
+  function automatic void generate_traffic(int pipe);
+    int channel;
+    int destination;
+    if (gen_mode[pipe] == 0) return;
+    channel = $urandom_range(2, 0);
+    if (!gen_channels[pipe][channel]) return;
+    if (egress_queue[pipe][channel].size() >= 4) return;
+    destination = gen_dest[pipe];
+    if (destination < 0) begin
+      do begin
+        destination = $urandom_range(3, 0);
+      end while (!gen_dest_mask[pipe][destination]);
+    end
+    queue_packet(pipe, destination, channel, pick(gen_min_len[pipe], gen_max_len[pipe]));
+  endfunction
+
+  function automatic void check_output(int q);
+    cell_t  item;
+    string  fault;
+    int     channel;
+    int     domain;
+    logic [139:0] now;
+
+    domain = domain_of(q);
+    now    = {out_start[q], out_end[q], out_error[q], out_empty[q], out_pass[q], out_data[q]};
+
+    if (!out_valid[q]) begin
+      if (reset_pin(domain) && !quiet(domain) && now !== out_last[q]) begin
+        fail($sformatf("out%0d outputs changed while out%0d_cell_valid was low", q, q));
+      end
+      out_last[q] = now;
+      return;
+    end
+    out_last[q] = now;
+
+    if (quiet(domain)) begin
+      fail($sformatf("out%0d sent a cell %s", q, reset_pin(domain) ?
+           $sformatf("%0d cycles after its reset pin rose", cycle - rise_cycle[domain]) :
+           "while its domain was in reset"));
+      return;
+    end
+
+    item       = '0;
+    item.start = out_start[q];
+    item.last  = out_end[q];
+    item.error = out_error[q];
+    item.empty = out_empty[q];
+    item.pass  = out_pass[q];
+    item.data  = out_data[q];
+    channel    = item.pass;
+
+    if (first_cell_after[q] < 0) first_cell_after[q] = cycle;
+    if (credit_probe_cycle[q] >= 0 && credit_probe_seen[q] < 0) credit_probe_seen[q] = cycle;
+
+    // Credit counter as the ingress pipe sees it
+    if (reset_pin(domain) && channel < 3) begin
+      if (ingress_count[q][channel] <= 0) begin
+        fail($sformatf("out%0d sent a cell on channel %0d without a credit (limit %0d)",
+                       q, channel, ref_model.delivery_limit(q, channel)));
+      end else begin
+        ingress_count[q][channel]--;
+        begin
+          longint due;
+          due = cycle + pick(delay_min[q], delay_max[q]);
+          if (credit_due[q][channel].size() > 0 &&
+              due <= credit_due[q][channel][credit_due[q][channel].size() - 1]) begin
+            due = credit_due[q][channel][credit_due[q][channel].size() - 1] + 1;
+          end
+          credit_due[q][channel].push_back(due);
+        end
+      end
+    end
+
+    if (trace) $display("%0d out%0d %s", cycle, q, cell_text(item));
+    fault = ref_model.deliver(q, item, cycle);
+    if (fault != "") fail(fault);
+
+    port_cells[q]++;
+    if (channel < 3) channel_cells[q][channel]++;
+    if (window_start >= 0 && cycle > window_start && cycle <= window_start + WINDOW) begin
+      window_cells++;
+    end
+  endfunction
+
+  function automatic void sample_credits(int p);
+    int domain;
+    domain = domain_of(p);
+    if (in_credit[p] == 3'b000) return;
+    if (quiet(domain)) begin
+      fail($sformatf("in%0d returned credits %03b %s", p, in_credit[p], reset_pin(domain) ?
+           $sformatf("%0d cycles after its reset pin rose", cycle - rise_cycle[domain]) :
+           "while its domain was in reset"));
+      return;
+    end
+    if (!reset_pin(domain)) return;
+    for (int c = 0; c < 3; c++) begin
+      if (in_credit[p][c]) egress_credit[p][c]++;
+    end
+    if (trace) $display("%0d in%0d credit %03b, holds %0d %0d %0d, descriptors %0d %0d %0d", cycle, p,
+                        in_credit[p], egress_credit[p][0], egress_credit[p][1], egress_credit[p][2],
+                        ref_model.held_descriptors[p][0], ref_model.held_descriptors[p][1],
+                        ref_model.held_descriptors[p][2]);
+  endfunction
+
+  function automatic void check_caps(int p);
+    int d;
+    d = domain_of(p);
+    if (!reset_pin(d)) return;
+    for (int c = 0; c < 3; c++) begin
+      if (cap_reported[p][c]) continue;
+      if (egress_credit[p][c] > ref_model.credit_cap(p, c)) begin
+        fail($sformatf("in%0d gave %0d credits on channel %0d, above the cap of %0d",
+                       p, egress_credit[p][c], c, ref_model.credit_cap(p, c)));
+        cap_reported[p][c] = 1;
+      end else if (egress_credit[p][c] + ref_model.cells_inside[p][c] >
+                   int'(ref_model.active_region[d][c]) + rxb_pkg::PREFETCH_DEPTH_DEFAULT) begin
+        fail($sformatf("in%0d holds %0d credits on channel %0d with %0d cells inside (region %0d)",
+                       p, egress_credit[p][c], c, ref_model.cells_inside[p][c],
+                       ref_model.active_region[d][c]));
+        cap_reported[p][c] = 1;
+      end else if (egress_credit[p][c] + ref_model.held_descriptors[p][c] >
+                   int'(ref_model.active_desc[d][c]) + DESCRIPTOR_SLACK) begin
+        fail($sformatf("in%0d holds out %0d credits on channel %0d while %0d packets hold descriptor entries (share %0d)",
+                       p, egress_credit[p][c], c, ref_model.held_descriptors[p][c],
+                       ref_model.active_desc[d][c]));
+        cap_reported[p][c] = 1;
+      end
+    end
+  endfunction
+
+  function automatic void drive_egress(int p);
+    int    domain;
+    int    stream;
+    send_t entry;
+    bit    found;
+
+    domain = domain_of(p);
+    in_valid[p] <= 1'b0;
+    if (idle_junk) begin
+      in_start[p] <= 1'($urandom());
+      in_end[p]   <= 1'($urandom());
+      in_empty[p] <= 4'($urandom());
+      in_dest[p]  <= 2'($urandom());
+      in_pass[p]  <= 2'($urandom());
+      in_data[p]  <= {$urandom(), $urandom(), $urandom(), $urandom()};
+    end
+
+    if (!reset_pin(domain)) return;
+    if (egress_gap_pct[p] > 0 && int'($urandom_range(99, 0)) < egress_gap_pct[p]) return;
+
+    found = 0;
+    for (int i = 0; i < 4 && !found; i++) begin
+      stream = (egress_pointer[p] + i) % 4;
+      if (egress_queue[p][stream].size() == 0 || egress_hold[p][stream]) continue;
+      entry = egress_queue[p][stream][0];
+      case (entry.kind)
+        CREDITED:   found = stream < 3 && egress_credit[p][stream] > 0;
+        UNCREDITED: found = overflow_go[p];
+        default:    found = 1;
+      endcase
+    end
+    if (!found) return;
+
+    void'(egress_queue[p][stream].pop_front());
+    egress_pointer[p] = (stream + 1) % 4;
+    if (entry.kind == CREDITED) egress_credit[p][stream]--;
+    if (entry.kind == UNCREDITED) overflow_go[p] = 0;
+    last_send[p] = cycle;
+    sends[p]++;
+
+    in_valid[p] <= 1'b1;
+    in_start[p] <= entry.item.start;
+    in_end[p]   <= entry.item.last;
+    in_empty[p] <= entry.item.empty;
+    in_dest[p]  <= entry.item.dest;
+    in_pass[p]  <= entry.item.pass;
+    in_data[p]  <= entry.item.data;
+    captured_valid[p] = 1;
+    captured[p]       = entry;
+    if (trace) $display("%0d in%0d %s%s", cycle, p, cell_text(entry.item),
+                        entry.kind == CREDITED ? "" : " (no credit)");
+  endfunction
+
+  function automatic void drive_ingress(int q);
+    logic [2:0] pulse;
+    pulse = '0;
+    if (reset_pin(domain_of(q))) begin
+      for (int c = 0; c < 3; c++) begin
+        if (credit_due[q][c].size() == 0 || credit_due[q][c][0] > cycle) continue;
+        if (ingress_stall[q][c]) begin
+          if (ingress_release[q][c] == 0) continue;
+          ingress_release[q][c]--;
+        end else if (skip_pct[q] > 0 && int'($urandom_range(99, 0)) < skip_pct[q]) begin
+          continue;
+        end
+        void'(credit_due[q][c].pop_front());
+        ingress_count[q][c]++;
+        pulse[c] = 1'b1;
+      end
+    end
+    out_credit[q] <= pulse;
+    if (trace && pulse != 0) $display("%0d out%0d credit %03b", cycle, q, pulse);
+  endfunction
+
+  always @(negedge clk_n) begin
+    cycle++;
+
+    // Domains entering reset lose their egress and ingress state
+    for (int d = 0; d < 2; d++) begin
+      if (!reset_pin(d)) begin
+        for (int p = 0; p < 4; p++) begin
+          if (domain_of(p) == d) begin
+            for (int c = 0; c < 3; c++) begin
+              egress_credit[p][c] = 0;
+              credit_due[p][c]    = {};
+            end
+            for (int s = 0; s < 4; s++) begin
+              egress_queue[p][s] = {};
+            end
+          end
+        end
+        if (!flushed[d] && cycle >= fall_cycle[d] + 3) begin
+          ref_model.core_reset(d);
+          flushed[d] = 1;
+        end
+      end
+    end
+
+    // Cells driven last cycle were received at the edge just past
+    for (int p = 0; p < 4; p++) begin
+      if (captured_valid[p]) ref_model.intake(p, captured[p].item, captured[p].kind == CREDITED, cycle);
+      captured_valid[p] = 0;
+    end
+
+    // Sample, then check
+    for (int q = 0; q < 4; q++) begin
+      check_output(q);
+    end
+    for (int p = 0; p < 4; p++) begin
+      sample_credits(p);
+    end
+    for (int p = 0; p < 4; p++) begin
+      check_caps(p);
+    end
+
+    if (window_start < 0 && port_cells[0] >= 64 && port_cells[1] >= 64 &&
+        port_cells[2] >= 64 && port_cells[3] >= 64) begin
+      window_start = cycle;
+    end
+
+    // Drive the next cycle
+    for (int p = 0; p < 4; p++) begin
+      generate_traffic(p);
+      drive_egress(p);
+      drive_ingress(p);
+    end
+
+    if (cycle > cycle_limit) begin
+      fail($sformatf("watchdog: run %s passed %0d cycles", test_name, cycle_limit));
+      $display("BENCH FAIL watchdog");
+      $finish;
+    end
+    ->cycle_done;
+  end
+
+  // ====================================================================
+  // APB master
+  // ====================================================================
+
+  logic        apb_seen_ready;
+  logic        apb_seen_error;
+  logic [31:0] apb_seen_data;
+
+  always @(posedge clk_apb) begin
+    apb_seen_ready <= apb_pready;
+    apb_seen_error <= apb_pslverr;
+    apb_seen_data  <= apb_prdata;
+  end
+
+  int apb_waits;
+
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              input logic [3:0] strobe, output logic [31:0] read_data,
+                              output bit error);
+    @(negedge clk_apb);
+    apb_psel    <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite  <= write;
+    apb_paddr   <= address;
+    apb_pwdata  <= write ? data : $urandom();
+    apb_pstrb   <= write ? strobe : 4'b0000;
+    apb_pprot   <= 3'($urandom());
+    @(negedge clk_apb);
+    apb_penable <= 1'b1;
+    apb_waits = 0;
+    forever begin
+      @(negedge clk_apb);
+      if (apb_seen_ready === 1'b1) break;
+      apb_waits++;
+      if (apb_waits > 400) begin
+        fail($sformatf("APB access to %03h never completed", address));
+        break;
+      end
+    end
+    read_data = apb_seen_data;
+    error     = apb_seen_error;
+    apb_psel    <= 1'b0;
+    apb_penable <= 1'b0;
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    apb_transfer(0, address, '0, 4'b0000, data, error);
+    if ((apb_waits < 1 || apb_waits > 16) && rst_apb_n) begin
+      fail($sformatf("APB read of %03h took %0d wait states", address, apb_waits));
+    end
+    if (error !== !ref_model.mapped(address)) begin
+      fail($sformatf("APB read of %03h: PSLVERR %0b, expected %0b", address, error,
+                     !ref_model.mapped(address)));
+    end
+  endtask
+
+  // Read and compare with the model
+  task automatic apb_check(input logic [11:0] address, input string what = "");
+    logic [31:0] data;
+    logic [31:0] expected;
+    expected = ref_model.read(address);
+    apb_read(address, data);
+    if (data !== expected) begin
+      fail($sformatf("APB read of %03h%s returned %08h, expected %08h", address,
+                     what == "" ? "" : {" (", what, ")"}, data, expected));
+    end
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data,
+                           input logic [3:0] strobe = 4'b1111);
+    logic [31:0] ignored;
+    bit          error;
+    bit          expected;
+    expected = ref_model.write(address, data, strobe);
+    apb_transfer(1, address, data, strobe, ignored, error);
+    if ((apb_waits < 1 || apb_waits > 16) && rst_apb_n) begin
+      fail($sformatf("APB write of %03h took %0d wait states", address, apb_waits));
+    end
+    if (error !== expected) begin
+      fail($sformatf("APB write of %08h (strobes %04b) to %03h: PSLVERR %0b, expected %0b",
+                     data, strobe, address, error, expected));
+    end
+  endtask
+
+  task automatic apb_idle(int cycles);
+    repeat (cycles) @(negedge clk_apb);
+  endtask
+
+  // Counters reach the register file within 32 clk_apb cycles
+  task automatic check_counters();
+    apb_idle(40);
+    for (int p = 0; p < 4; p++) begin
+      for (int k = 0; k < 4; k++) begin
+        apb_check(12'(ADDR_COUNTERS + 16 * p + 4 * k),
+                  $sformatf("%s count of pipe %0d",
+                            k == ORPHAN ? "ORPHAN" : k == CUT ? "CUT" :
+                            k == ILLEGAL ? "ILLEGAL" : "OVERFLOW", p));
+      end
+    end
+  endtask
+
+  // ====================================================================
+  // Test steps
+  // ====================================================================
+
+  task automatic wait_cycles(int n);
+    repeat (n) @(cycle_done);
+  endtask
+
+  function automatic bit egress_empty();
+    for (int p = 0; p < 4; p++) begin
+      for (int s = 0; s < 4; s++) begin
+        if (egress_queue[p][s].size() > 0) return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  task automatic wait_drained(int limit, string what);
+    int waited;
+    waited = 0;
+    while (!(egress_empty() && ref_model.waiting_cells() == 0)) begin
+      @(cycle_done);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: traffic did not drain within %0d cycles, %0d cells outstanding%s",
+                       what, limit, ref_model.waiting_cells(), ref_model.leftovers()));
+        return;
+      end
+    end
+  endtask
+
+  function automatic bit credits_home();
+    for (int p = 0; p < 4; p++) begin
+      for (int c = 0; c < 3; c++) begin
+        if (egress_credit[p][c] != ref_model.credit_cap(p, c)) return 0;
+        if (credit_due[p][c].size() > 0) return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // Every credit returns once everything has left
+  task automatic wait_credits_home(int limit, string what);
+    int waited;
+    waited = 0;
+    while (!credits_home()) begin
+      @(cycle_done);
+      waited++;
+      if (waited > limit) begin
+        for (int p = 0; p < 4; p++) begin
+          for (int c = 0; c < 3; c++) begin
+            if (egress_credit[p][c] != ref_model.credit_cap(p, c)) begin
+              fail($sformatf("%s: in%0d holds %0d credits on channel %0d, expected %0d",
+                             what, p, egress_credit[p][c], c, ref_model.credit_cap(p, c)));
+            end
+            if (credit_due[p][c].size() > 0) begin
+              fail($sformatf("%s: out%0d still owes %0d credits on channel %0d",
+                             what, p, credit_due[p][c].size(), c));
+            end
+          end
+        end
+        return;
+      end
+    end
+  endtask
+
+  task automatic settle(string what, int limit = 3000);
+    wait_drained(limit, what);
+    wait_credits_home(400, what);
+  endtask
+
+  function automatic void set_ingress(int delay_low, int delay_high, int skip);
+    for (int q = 0; q < 4; q++) begin
+      delay_min[q] = delay_low;
+      delay_max[q] = delay_high;
+      skip_pct[q]  = skip;
+    end
+  endfunction
+
+  function automatic void stall_port(int q, int channel_mask);
+    for (int c = 0; c < 3; c++) begin
+      ingress_stall[q][c] = channel_mask[c];
+    end
+  endfunction
+
+  function automatic void generator(int p, int mode, int destination, int channels,
+                                    int min_length, int max_length, int dest_mask = 4'hF);
+    gen_mode[p]      = mode;
+    gen_dest[p]      = destination;
+    gen_dest_mask[p] = dest_mask;
+    gen_channels[p]  = channels;
+    gen_min_len[p]   = min_length;
+    gen_max_len[p]   = max_length;
+  endfunction
+
+  function automatic void generators_off();
+    for (int p = 0; p < 4; p++) gen_mode[p] = 0;
+  endfunction
+
+  // Power-up: the register file first, configuration written while the
+  // core domains are in reset, then the core domains
+  task automatic power_up();
+    apb_idle(3);
+    @(negedge clk_apb);
+    rst_apb_n <= 1'b1;
+    apb_idle(6);
+  endtask
+
+  task automatic release_cores(int stagger = 0);
+    apb_idle(3);
+    @(cycle_done);
+    core_reset_release(0);
+    wait_cycles(stagger);
+    core_reset_release(1);
+    wait_credits_home(200, "credits after reset");
+  endtask
+
+  // Cells that one intake port has still to send
+  function automatic int queued(int p);
+    int n;
+    n = 0;
+    for (int s = 0; s < 4; s++) n += egress_queue[p][s].size();
+    return n;
+  endfunction
+
+  // Wait until a port has been quiet and a pipe's credits have not moved
+  task automatic wait_still(int cycles, int limit, string what);
+    longint last_total;
+    longint total;
+    int     still;
+    int     waited;
+    still      = 0;
+    waited     = 0;
+    last_total = -1;
+    while (still < cycles) begin
+      @(cycle_done);
+      total = port_cells[0] + port_cells[1] + port_cells[2] + port_cells[3];
+      for (int p = 0; p < 4; p++) total += sends[p] + 1000 * egress_credit[p][0] + 1000 * egress_credit[p][1] + 1000 * egress_credit[p][2];
+      if (total == last_total) still++;
+      else still = 0;
+      last_total = total;
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: block never settled", what));
+        return;
+      end
+    end
+  endtask
+
+  // ====================================================================
+  // Tests
+  // ====================================================================
+
+  localparam int PERMUTATION [4] = '{2, 3, 0, 1};
+
+  // Sustained contention-free traffic with a drained backlog
+  task automatic test_workload();
+    real figure;
+    cycle_limit = 12000;
+    set_ingress(0, 9, 0);
+    power_up();
+    release_cores();
+
+    // Channel 2 backs up in the banks behind withheld credits
+    for (int q = 0; q < 4; q++) stall_port(q, 3'b100);
+    for (int p = 0; p < 4; p++) begin
+      for (int k = 0; k < 14; k++) begin
+        queue_packet(p, PERMUTATION[p], 2, 9);
+      end
+    end
+    wait_cycles(40);
+    wait_still(30, 1000, "backlog");
+
+    // Release while 5-cell packets arrive on channels 0 and 1
+    for (int p = 0; p < 4; p++) generator(p, 1, PERMUTATION[p], 3'b011, 5, 5);
+    for (int q = 0; q < 4; q++) stall_port(q, 3'b000);
+    wait_cycles(400);
+
+    // Mixed channels and lengths
+    for (int p = 0; p < 4; p++) generator(p, 1, PERMUTATION[p], 3'b111, 4, 13);
+    while (window_start < 0 || cycle < window_start + WINDOW + 20) begin
+      @(cycle_done);
+    end
+    generators_off();
+    settle("workload");
+
+    figure = 544.0 * real'(window_cells) / (4.0 * WINDOW);
+    $display("throughput window: cycles %0d to %0d, %0d cells", window_start + 1,
+             window_start + WINDOW, window_cells);
+    $display("FIGURE throughput_gbps %.2f", figure);
+    if (window_cells < 4 * WINDOW) begin
+      fail($sformatf("throughput %.2f Gb/s is below 544 Gb/s", figure));
+    end
+    check_counters();
+  endtask
+
+  // Uncontended cell latency and credit latency
+  task automatic test_latency();
+    int worst_credit;
+    cycle_limit = 12000;
+    set_ingress(0, 0, 0);
+    power_up();
+    release_cores();
+
+    ref_model.latency_on = 1;
+    for (int round = 0; round < 2; round++) begin
+      // Lone cells into an idle block
+      for (int k = 0; k < 12; k++) begin
+        for (int p = 0; p < 4; p++) begin
+          queue_packet(p, round == 0 ? PERMUTATION[p] : p, $urandom_range(2, 0), 1);
+        end
+        wait_cycles(24);
+      end
+      // Back-to-back packets
+      for (int p = 0; p < 4; p++) begin
+        generator(p, 1, round == 0 ? PERMUTATION[p] : p ^ 1, 3'b111, 1, 13);
+      end
+      wait_cycles(400);
+      generators_off();
+      settle("latency");
+    end
+    ref_model.latency_on = 0;
+
+    // One credit into an empty counter with a cell waiting
+    worst_credit = 0;
+    for (int c = 0; c < 3; c++) begin
+      longint start_count [4];
+      for (int q = 0; q < 4; q++) begin
+        stall_port(q, 1 << c);
+        start_count[q] = channel_cells[q][c];
+      end
+      for (int p = 0; p < 4; p++) queue_packet(p, PERMUTATION[p], c, 24);
+      wait_cycles(40);
+      wait_still(30, 1000, "credit latency");
+      for (int q = 0; q < 4; q++) begin
+        if (channel_cells[q][c] - start_count[q] != 16) begin
+          fail($sformatf("out%0d sent %0d cells on channel %0d before its counter ran out, expected 16",
+                         q, channel_cells[q][c] - start_count[q], c));
+        end
+        ingress_release[q][c] = 1;
+        credit_probe_cycle[q] = cycle;
+        credit_probe_seen[q]  = -1;
+      end
+      wait_cycles(20);
+      for (int q = 0; q < 4; q++) begin
+        if (credit_probe_seen[q] < 0) begin
+          fail($sformatf("out%0d sent nothing after a credit on channel %0d", q, c));
+        end else if (credit_probe_seen[q] - (credit_probe_cycle[q] + 1) > worst_credit) begin
+          worst_credit = credit_probe_seen[q] - (credit_probe_cycle[q] + 1);
+        end
+        credit_probe_cycle[q] = -1;
+        stall_port(q, 0);
+      end
+      settle("credit latency");
+    end
+
+    $display("worst cell: %s", ref_model.latency_cell);
+    $display("FIGURE latency_cycles %0d", ref_model.latency_worst);
+    $display("FIGURE credit_latency_cycles %0d", worst_credit);
+    if (ref_model.latency_worst > 8) begin
+      fail($sformatf("cell latency %0d cycles is above 8", ref_model.latency_worst));
+    end
+    if (worst_credit > 5) begin
+      fail($sformatf("credit latency %0d cycles is above 5", worst_credit));
+    end
+  endtask
+
+  // Several sources to one output, random lengths, channels and delays
+  task automatic test_contention();
+    int target;
+    cycle_limit = 16000;
+    idle_junk = 1;
+    set_ingress(0, 9, seed == 1 ? 10 : 0);
+    power_up();
+    release_cores(seed == 1 ? 0 : 3);
+
+    target = $urandom_range(3, 0);
+    for (int p = 0; p < 4; p++) begin
+      egress_gap_pct[p] = $urandom_range(30, 0);
+      generator(p, 1, target, 3'b111, 1, 20);
+    end
+    for (int phase = 0; phase < 3; phase++) begin
+      for (int k = 0; k < 10; k++) begin
+        if (seed != 1) begin
+          // Long credit stalls on random channels
+          for (int q = 0; q < 4; q++) begin
+            stall_port(q, $urandom_range(7, 0) & $urandom_range(7, 0));
+          end
+        end
+        wait_cycles(120);
+      end
+      for (int q = 0; q < 4; q++) stall_port(q, 0);
+      if (phase == 0) begin
+        for (int p = 0; p < 4; p++) generator(p, 1, -1, 3'b111, 1, 20);
+      end else begin
+        target = $urandom_range(3, 0);
+        for (int p = 0; p < 4; p++) generator(p, 1, p == target ? -1 : target, 3'b111, 1, 20, 4'hF);
+      end
+    end
+    generators_off();
+    settle("contention", 6000);
+    check_counters();
+  endtask
+
+  // Channel 2 and channel 1 drain past a channel 0 packet stalled for credits
+  task automatic test_deadlock();
+    longint start;
+    cycle_limit = 8000;
+    set_ingress(0, 3, 0);
+    power_up();
+    release_cores();
+
+    stall_port(1, 3'b001);
+    stall_port(0, 3'b001);
+    queue_packet(0, 1, 0, 40);
+    queue_packet(3, 0, 0, 40);
+    queue_packet(2, 1, 0, 12);
+    wait_cycles(30);
+    wait_still(20, 800, "channel 0 stall");
+
+    for (int k = 0; k < 10; k++) begin
+      queue_packet(0, 1, 2, pick(3, 9));
+      queue_packet(0, 1, 1, pick(3, 9));
+      queue_packet(3, 0, 2, pick(3, 9));
+      queue_packet(3, 0, 1, pick(3, 9));
+      queue_packet(0, 3, 2, pick(1, 6));
+      queue_packet(3, 2, 1, pick(1, 6));
+    end
+    start = cycle;
+    while (!(ref_model.stream[0][1][1].size() == 0 && ref_model.stream[0][1][2].size() == 0 &&
+             ref_model.stream[3][0][1].size() == 0 && ref_model.stream[3][0][2].size() == 0 &&
+             ref_model.stream[0][3][2].size() == 0 && ref_model.stream[3][2][1].size() == 0)) begin
+      @(cycle_done);
+      if (cycle - start > 600) begin
+        fail($sformatf("channels 1 and 2 did not drain past the stalled channel 0 packets%s",
+                       ref_model.leftovers()));
+        break;
+      end
+    end
+    if (ref_model.delivering[1][0] == null || ref_model.delivering[0][0] == null) begin
+      fail("the channel 0 packets were expected to stay open while their credits were withheld");
+    end
+
+    stall_port(1, 0);
+    stall_port(0, 0);
+    settle("deadlock");
+    check_counters();
+  endtask
+
+  // One-cell packets against the descriptor memory
+  task automatic test_one_cell();
+    longint first;
+    cycle_limit = 12000;
+    set_ingress(0, 4, 0);
+    power_up();
+    release_cores();
+
+    // Descriptor writes every cycle while another channel drains the banks
+    stall_port(1, 3'b010);
+    for (int k = 0; k < 20; k++) queue_packet(0, 1, 1, 4);
+    wait_cycles(30);
+    wait_still(20, 800, "4-cell backlog");
+    for (int k = 0; k < 200; k++) queue_packet(0, 1, 0, 1);
+    for (int k = 0; k < 100; k++) queue_packet(2, 3, 2, 1);
+    stall_port(1, 0);
+    settle("one-cell stream");
+
+    // Outputs stalled with 12, 12 and 8 one-cell packets waiting
+    stall_port(2, 3'b111);
+    for (int k = 0; k < 28; k++) queue_packet(0, 2, 0, 1);
+    for (int k = 0; k < 28; k++) queue_packet(0, 2, 1, 1);
+    for (int k = 0; k < 24; k++) queue_packet(0, 2, 2, 1);
+    wait_cycles(60);
+    wait_still(30, 800, "12, 12 and 8 waiting");
+    // Entries of packets already in the prefetch are free again, so the
+    // egress may hold up to DESCRIPTOR_SLACK more than the shares left
+    if (egress_credit[0][0] < 12 || egress_credit[0][0] > 12 + DESCRIPTOR_SLACK ||
+        egress_credit[0][1] < 12 || egress_credit[0][1] > 12 + DESCRIPTOR_SLACK ||
+        egress_credit[0][2] < 8  || egress_credit[0][2] > 8 + DESCRIPTOR_SLACK) begin
+      fail($sformatf("in0 holds %0d, %0d and %0d credits with 12, 12 and 8 packets waiting, expected 12, 12 and 8 plus at most %0d",
+                     egress_credit[0][0], egress_credit[0][1], egress_credit[0][2], DESCRIPTOR_SLACK));
+    end
+
+    // Outputs resume while 32 one-cell packets arrive in 32 cycles
+    stall_port(2, 3'b000);
+    for (int k = 0; k < 12; k++) begin
+      queue_packet(0, 2, 0, 1);
+      queue_packet(0, 2, 1, 1);
+      if (k < 8) queue_packet(0, 2, 2, 1);
+    end
+    first = sends[0];
+    wait_cycles(32);
+    if (sends[0] - first != 32) begin
+      fail($sformatf("in0 sent %0d of the 32 one-cell packets in 32 cycles", sends[0] - first));
+    end
+    settle("descriptor split");
+
+    // All pipes, one-cell packets to random ports
+    for (int p = 0; p < 4; p++) generator(p, 1, -1, 3'b111, 1, 1);
+    for (int q = 0; q < 4; q++) stall_port(q, 3'b001 << q % 3);
+    wait_cycles(300);
+    for (int q = 0; q < 4; q++) stall_port(q, 0);
+    wait_cycles(300);
+    generators_off();
+    settle("one-cell mix");
+    check_counters();
+  endtask
+
+  // Packets of 1,024 and 1,030 cells
+  task automatic test_max_length();
+    cell_t item;
+    cycle_limit = 8000;
+    set_ingress(0, 9, 0);
+    power_up();
+    release_cores();
+
+    queue_packet(1, 3, 0, 1024);
+    queue_packet(1, 3, 0, 3);
+    queue_packet(2, 0, 1, 1030);
+    queue_packet(2, 0, 1, 3);
+    // The 1,024th cell goes out as the end cell, so send it with no empty bytes
+    item = egress_queue[2][1][1023].item;
+    item.empty = 0;
+    egress_queue[2][1][1023].item = item;
+    queue_packet(0, 2, 2, 700);
+    queue_packet(3, 1, 2, 9);
+    settle("maximum length", 4000);
+    check_counters();
+  endtask
+
+  // Register file
+  task automatic test_apb();
+    logic [31:0] data;
+    logic [11:0] address;
+    int          delivered;
+    cycle_limit = 60000;
+    set_ingress(0, 6, 0);
+    power_up();
+    release_cores();
+
+    // Reset values
+    apb_idle(40);
+    apb_check(ADDR_ID, "ID");
+    for (int c = 0; c < 3; c++) begin
+      apb_check(12'(ADDR_REGION + 4 * c), "REGION_SIZE");
+      apb_check(12'(ADDR_DESC + 4 * c), "DESC_ENTRIES");
+      apb_check(12'(ADDR_LIMIT + 4 * c), "CREDIT_LIMIT");
+    end
+    apb_check(ADDR_IRQ_STATUS, "IRQ_STATUS");
+    apb_check(ADDR_IRQ_ENABLE, "IRQ_ENABLE");
+    for (int p = 0; p < 4; p++) begin
+      for (int k = 0; k < 4; k++) apb_check(12'(ADDR_COUNTERS + 16 * p + 4 * k), "counter");
+    end
+    for (int q = 0; q < 12; q++) begin
+      for (int k = 0; k < 3; k++) apb_check(12'(ADDR_PROBES + 16 * q + 4 * k), "probe");
+    end
+
+    // Unmapped addresses
+    for (int i = 0; i < 14; i++) begin
+      address = i == 0 ? 12'h004 : i == 1 ? 12'h00C : i == 2 ? 12'h01C : i == 3 ? 12'h02C :
+                i == 4 ? 12'h03C : i == 5 ? 12'h048 : i == 6 ? 12'h07C : i == 7 ? 12'h0C0 :
+                i == 8 ? 12'h0FC : i == 9 ? 12'h10C : i == 10 ? 12'h1BC : i == 11 ? 12'h1C0 :
+                i == 12 ? 12'h400 : 12'hFFC;
+      apb_check(address, "unmapped");
+      apb_write(address, 32'hFFFF_FFFF);
+      apb_check(address, "unmapped after write");
+    end
+
+    // Read-only registers
+    apb_write(ADDR_ID, 32'h0);
+    apb_check(ADDR_ID, "ID after write");
+    apb_write(12'(ADDR_COUNTERS + 16 * 2 + 4), 32'h1234);
+    apb_check(12'(ADDR_COUNTERS + 16 * 2 + 4), "CUT_COUNT after write");
+    apb_write(12'(ADDR_PROBES + 16 * 5 + 8), 32'h8000_0010);
+    apb_check(12'(ADDR_PROBES + 16 * 5 + 8), "PROBE_SAMPLE after write");
+
+    // Configuration, legal and illegal, with strobes
+    apb_write(12'h010, 32'd100);
+    apb_check(12'h010, "REGION_SIZE0");
+    apb_write(12'h010, 32'd101);
+    apb_write(12'h010, 32'd14);
+    apb_write(12'h014, 32'd300);
+    apb_write(12'h014, 32'd284);
+    apb_check(12'h014, "REGION_SIZE1 at the sum limit");
+    apb_write(12'h018, 32'd130);
+    apb_write(12'h010, 32'hFFFF_FF50, 4'b0001);
+    apb_check(12'h010, "REGION_SIZE0 low byte");
+    apb_write(12'h010, 32'h0001_0000, 4'b0100);
+    apb_write(12'h012, 32'h0000_0000, 4'b0010);
+    apb_check(12'h010, "REGION_SIZE0 after byte 1 strobe");
+    apb_write(12'h014, 32'd192);
+    apb_write(12'h010, 32'd192);
+    apb_write(12'h018, 32'd128);
+    apb_write(12'h020, 32'd40);
+    apb_write(12'h024, 32'd10);
+    apb_write(12'h020, 32'd40);
+    apb_write(12'h028, 32'd1);
+    apb_write(12'h028, 32'd15);
+    apb_check(12'h028, "DESC_ENTRIES2");
+    apb_write(12'h020, 32'd39);
+    apb_write(12'h021, 32'h0000_0100, 4'b0010);
+    apb_write(12'h020, 32'd24);
+    apb_write(12'h024, 32'd24);
+    apb_write(12'h028, 32'd16);
+    apb_write(12'h030, 32'd0);
+    apb_write(12'h030, 32'd17);
+    apb_write(12'h030, 32'd1);
+    apb_write(12'h034, 32'h0000_0C10, 4'b0001);
+    apb_write(12'h038, 32'h0000_0020, 4'b1110);
+    for (int k = 0; k < 9; k++) apb_check(12'(12'h010 + 16 * (k / 3) + 4 * (k % 3)), "configuration");
+    apb_write(12'h030, 32'd16);
+    apb_write(12'h034, 32'd16);
+    apb_write(12'h038, 32'd16);
+
+    // Other read-write registers
+    apb_write(ADDR_IRQ_ENABLE, 32'h0000_0A5A);
+    apb_write(ADDR_IRQ_ENABLE, 32'h0000_0F00, 4'b0010);
+    apb_check(ADDR_IRQ_ENABLE, "IRQ_ENABLE");
+    apb_write(ADDR_IRQ_ENABLE, 32'h0);
+    apb_write(12'(ADDR_PROBES + 16 * 7 + 4), 32'h0000_03FF);
+    apb_write(12'(ADDR_PROBES + 16 * 7 + 4), 32'h0000_0012, 4'b0001);
+    apb_check(12'(ADDR_PROBES + 16 * 7 + 4), "PROBE_THRESHOLD");
+    apb_write(12'(ADDR_PROBES + 16 * 7), 32'h1234_0006);
+    apb_write(12'(ADDR_PROBES + 16 * 7), 32'h0000_0000, 4'b1000);
+    apb_check(12'(ADDR_PROBES + 16 * 7), "PROBE_CONTROL");
+    apb_write(12'(ADDR_PROBES + 16 * 7), 32'h0);
+    apb_write(12'(ADDR_PROBES + 16 * 7 + 4), 32'h0);
+    apb_write(ADDR_IRQ_STATUS, 32'hFFFF_FFFF);
+    apb_check(ADDR_IRQ_STATUS, "IRQ_STATUS");
+
+    // Occupancy: 44 cells of channel 0 wait in pipe 0 behind out1
+    stall_port(1, 3'b001);
+    for (int k = 0; k < 6; k++) queue_packet(0, 1, 0, 10);
+    wait_cycles(40);
+    wait_still(30, 800, "occupancy");
+    apb_check(12'(ADDR_PROBES + 8), "PROBE_SAMPLE before the first sample");
+    probe_step(0, COMPARE_EQUAL, 44, 44, 1, 3);
+    probe_step(0, COMPARE_EQUAL, 43, 44, 0, 0);
+    probe_step(0, COMPARE_ABOVE, 43, 44, 1, 2);
+    probe_step(0, COMPARE_ABOVE, 44, 44, 0, 5);
+    probe_step(0, COMPARE_BELOW, 45, 44, 1, 1);
+    probe_step(0, COMPARE_BELOW, 44, 44, 0, 1);
+    probe_step(0, COMPARE_NEVER, 44, 44, 0, 1);
+    probe_step(4, COMPARE_EQUAL, 0, 0, 1, 1);
+    probe_step(4, COMPARE_ABOVE, 0, 0, 0, 1);
+    probe_step(11, COMPARE_BELOW, 1, 0, 1, 7);
+
+    // Two probes, one of them masked
+    apb_write(ADDR_IRQ_STATUS, 32'hFFF);
+    apb_write(12'(ADDR_PROBES + 4), 32'd40);
+    apb_write(12'(ADDR_PROBES + 16 * 3 + 4), 32'd0);
+    apb_write(ADDR_IRQ_ENABLE, 32'h008);
+    apb_write(ADDR_PROBES, 32'h0004_0001);
+    apb_write(12'(ADDR_PROBES + 16 * 3), 32'h0001_0001);
+    apb_idle(60);
+    if (apb_irq !== 1'b0) fail("apb_irq high with only a masked probe matching");
+    ref_model.irq_status = 32'h001;
+    apb_check(ADDR_IRQ_STATUS, "IRQ_STATUS with probe 0 matching");
+    apb_write(ADDR_IRQ_ENABLE, 32'h009);
+    apb_idle(2);
+    if (apb_irq !== 1'b1) fail("apb_irq low with an enabled probe matching");
+
+    // Clear one source, then raise the other
+    apb_write(ADDR_PROBES, 32'h0004_0000);
+    apb_write(ADDR_IRQ_STATUS, 32'h001);
+    apb_idle(2);
+    if (apb_irq !== 1'b0) fail("apb_irq stayed high after its status bit cleared");
+    apb_check(ADDR_IRQ_STATUS, "IRQ_STATUS after clearing bit 0");
+    apb_write(12'(ADDR_PROBES + 16 * 3 + 4), 32'd1);
+    apb_write(12'(ADDR_PROBES + 16 * 3), 32'h0001_0005);
+    apb_idle(60);
+    ref_model.irq_status = 32'h008;
+    apb_check(ADDR_IRQ_STATUS, "IRQ_STATUS with probe 3 matching");
+    if (apb_irq !== 1'b1) fail("apb_irq low with probe 3 matching and enabled");
+    apb_write(12'(ADDR_PROBES + 16 * 3), 32'h0);
+    apb_write(ADDR_IRQ_STATUS, 32'h008);
+    apb_idle(2);
+    apb_check(ADDR_IRQ_STATUS, "IRQ_STATUS after clearing bit 3");
+    if (apb_irq !== 1'b0) fail("apb_irq high with no status bit set");
+    apb_write(ADDR_IRQ_ENABLE, 32'h0);
+    stall_port(1, 0);
+    settle("occupancy");
+
+    // A configuration change takes effect at the next core reset
+    apb_write(12'h030, 32'd4);
+    apb_write(12'h014, 32'd16);
+    apb_write(12'h028, 32'd10);
+    apb_idle(4);
+    for (int p = 0; p < 4; p++) begin
+      if (egress_credit[p][1] != 24 || egress_credit[p][2] != 16) begin
+        fail($sformatf("in%0d credits changed before a core reset: %0d and %0d", p,
+                       egress_credit[p][1], egress_credit[p][2]));
+      end
+    end
+    stall_port(3, 3'b001);
+    delivered = channel_cells[3][0];
+    queue_packet(1, 3, 0, 30);
+    wait_cycles(60);
+    if (channel_cells[3][0] - delivered != 16) begin
+      fail($sformatf("out3 sent %0d cells on channel 0 before the reset, expected its old limit of 16",
+                     channel_cells[3][0] - delivered));
+    end
+    stall_port(3, 0);
+    settle("old configuration");
+    @(cycle_done);
+    core_reset_assert(0);
+    core_reset_assert(1);
+    wait_cycles(20);
+    core_reset_release(0);
+    core_reset_release(1);
+    wait_credits_home(200, "new configuration");
+    for (int p = 0; p < 4; p++) begin
+      if (egress_credit[p][0] != 24 || egress_credit[p][1] != 16 || egress_credit[p][2] != 10) begin
+        fail($sformatf("in%0d credits after the reset: %0d, %0d and %0d, expected 24, 16 and 10",
+                       p, egress_credit[p][0], egress_credit[p][1], egress_credit[p][2]));
+      end
+    end
+    for (int q = 0; q < 4; q++) stall_port(q, 3'b001);
+    for (int p = 0; p < 4; p++) queue_packet(p, PERMUTATION[p], 0, 10);
+    wait_cycles(80);
+    for (int q = 0; q < 4; q++) begin
+      delivered = ref_model.delivering[q][0] == null ? 0 : ref_model.delivering[q][0].sent;
+      if (delivered != 4) begin
+        fail($sformatf("out%0d sent %0d cells on channel 0 with a credit limit of 4", q, delivered));
+      end
+      stall_port(q, 0);
+    end
+    for (int p = 0; p < 4; p++) generator(p, 1, -1, 3'b111, 1, 12);
+    wait_cycles(600);
+    generators_off();
+    settle("credit limit 4");
+    check_counters();
+  endtask
+
+  task automatic probe_step(int probe, int compare, int threshold, int occupancy, bit match,
+                            int interval);
+    logic [11:0] base;
+    logic [31:0] data;
+    base = 12'(ADDR_PROBES + 16 * probe);
+    apb_write(base, 32'h0);
+    apb_write(ADDR_IRQ_STATUS, 32'hFFF);
+    apb_write(base + 12'h4, threshold);
+    apb_write(base, {16'(interval), 13'h0, 2'(compare), 1'b1});
+    apb_idle(40);
+    apb_read(base + 12'h8, data);
+    if (data !== {1'b1, 21'h0, 10'(occupancy)}) begin
+      fail($sformatf("probe %0d sampled %08h, expected %08h", probe, data,
+                     {1'b1, 21'h0, 10'(occupancy)}));
+    end
+    apb_write(base, 32'h0);
+    apb_idle(8);
+    apb_read(base + 12'h8, data);
+    if (data !== {1'b1, 21'h0, 10'(occupancy)}) begin
+      fail($sformatf("probe %0d lost its sample when disabled: %08h", probe, data));
+    end
+    ref_model.irq_status = match ? 1 << probe : 0;
+    apb_check(ADDR_IRQ_STATUS, $sformatf("probe %0d compare %0d threshold %0d", probe, compare,
+                                         threshold));
+  endtask
+
+  // Section 9 cases
+  task automatic test_errors();
+    cell_t item;
+    int    held;
+    cycle_limit = 12000;
+    idle_junk = 1;
+    set_ingress(0, 9, 0);
+    power_up();
+    release_cores();
+
+    // Orphans
+    item      = '0;
+    item.pass = 2'd1;
+    item.dest = 2'd2;
+    item.data = cell_data(1, 1, 0, 7);
+    queue_cell(1, item);
+    item.pass = 2'd0;
+    item.last = 1'b1;
+    item.data = cell_data(1, 0, 0, 9);
+    queue_cell(1, item);
+    queue_packet(1, 2, 1, 5);
+
+    // Start inside an open packet
+    queue_packet(2, 3, 0, 4);
+    void'(egress_queue[2][0].pop_back());
+    queue_packet(2, 1, 0, 4);
+    queue_packet(2, 0, 2, 6);
+    void'(egress_queue[2][2].pop_back());
+    queue_packet(2, 0, 2, 1);
+
+    // Pass 3
+    queue_packet(3, 1, 3, 4, FREE);
+    queue_packet(3, 0, 1, 3);
+    queue_packet(3, 2, 3, 1, FREE);
+    queue_packet(3, 0, 1, 2);
+    settle("orphans, cuts and pass 3");
+
+    // Overflow of the descriptor share with one-cell packets
+    stall_port(0, 3'b100);
+    for (int k = 0; k < 40; k++) queue_packet(0, 0, 2, 1);
+    wait_cycles(60);
+    wait_still(30, 1000, "descriptor overflow");
+    if (egress_credit[0][2] != 0) begin
+      fail($sformatf("in0 holds %0d credits on channel 2 with its share full", egress_credit[0][2]));
+    end
+    held = egress_queue[0][2].size();
+    queue_packet(0, 0, 2, 1, UNCREDITED);
+    begin
+      send_t overflow_cell;
+      overflow_cell = egress_queue[0][2][egress_queue[0][2].size() - 1];
+      void'(egress_queue[0][2].pop_back());
+      egress_queue[0][2].push_front(overflow_cell);
+    end
+    overflow_go[0] = 1;
+    wait_cycles(30);
+    stall_port(0, 0);
+    settle("descriptor overflow");
+
+    // Overflow of the slot region inside a long packet
+    stall_port(2, 3'b001);
+    queue_packet(1, 2, 0, 400);
+    wait_cycles(100);
+    wait_still(30, 1500, "slot overflow");
+    if (egress_credit[1][0] != 0) begin
+      fail($sformatf("in1 holds %0d credits on channel 0 with its region full", egress_credit[1][0]));
+    end
+    begin
+      send_t overflow_cell;
+      overflow_cell      = egress_queue[1][0][0];
+      overflow_cell.kind = UNCREDITED;
+      overflow_cell.item.data[15:0] = 16'hEEEE;
+      egress_queue[1][0].push_front(overflow_cell);
+    end
+    overflow_go[1] = 1;
+    wait_cycles(30);
+    stall_port(2, 0);
+    settle("slot overflow");
+    check_counters();
+  endtask
+
+  // Wait until a packet from one port is partly delivered on another
+  task automatic wait_open(int source, int port, int channel, int cells, int limit);
+    int waited;
+    waited = 0;
+    while (!(ref_model.delivering[port][channel] != null &&
+             ref_model.delivering[port][channel].source == source &&
+             ref_model.delivering[port][channel].sent >= cells)) begin
+      @(cycle_done);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("no packet from in%0d was open on out%0d channel %0d", source, port, channel));
+        return;
+      end
+    end
+  endtask
+
+  // One core domain reset in mid-traffic
+  task automatic reset_core_step(int domain);
+    int near;
+    int far;
+    int near_other;
+    int far_other;
+    int count_before;
+    near       = domain == 0 ? 0 : 2;
+    near_other = near + 1;
+    far        = domain == 0 ? 2 : 0;
+    far_other  = far + 1;
+
+    // A packet leaving the domain, one entering it, background traffic
+    queue_packet(near, far, 1, 80);
+    queue_packet(far, near, 0, 80);
+    queue_packet(far, near, 0, 7);
+    queue_packet(far_other, near, 2, 5);
+    queue_packet(far, near, 0, 30);
+    generator(near_other, 1, near_other, 3'b111, 1, 10);
+    generator(far_other, 1, far_other, 3'b111, 1, 10);
+    wait_open(near, far, 1, 12, 400);
+    wait_open(far, near, 0, 12, 400);
+
+    @(cycle_done);
+    core_reset_assert(domain);
+    stall_port(near, 3'b001);
+    wait_cycles(24);
+
+    // Release, and drive a cell at the first edge after it
+    core_reset_release(domain);
+    count_before = channel_cells[near][0];
+    in_valid[near] <= 1'b1;
+    in_start[near] <= 1'b1;
+    in_end[near]   <= 1'b1;
+    in_pass[near]  <= 2'd0;
+    in_dest[near]  <= 2'(far);
+    in_data[near]  <= {32'hDEAD_0000, 96'h0};
+    generator(near_other, 1, far, 3'b111, 1, 10);
+    queue_packet(near, far, 0, 6);
+    queue_packet(near, near_other, 2, 3);
+    wait_cycles(60);
+    if (egress_credit[near][1] == 0 && egress_queue[near][0].size() > 0) begin
+      fail($sformatf("in%0d has no credit 60 cycles after its reset", near));
+    end
+
+    // The delivery port reloaded its counter: exactly 16 cells go out
+    wait_cycles(100);
+    if (channel_cells[near][0] - count_before != 16) begin
+      fail($sformatf("out%0d sent %0d cells on channel 0 after its reset, expected its limit of 16",
+                     near, channel_cells[near][0] - count_before));
+    end
+    stall_port(near, 0);
+    wait_cycles(200);
+    generators_off();
+    settle("core reset", 3000);
+  endtask
+
+  task automatic test_reset_core();
+    cycle_limit = 16000;
+    set_ingress(0, 9, 0);
+    power_up();
+    release_cores();
+    reset_core_step(0);
+    reset_core_step(1);
+    check_counters();
+  endtask
+
+  // Register file reset during traffic and accesses
+  task automatic test_reset_apb();
+    logic [31:0] data;
+    bit          error;
+    cycle_limit = 30000;
+    set_ingress(0, 9, 0);
+    power_up();
+    apb_write(12'h038, 32'd8);
+    apb_write(12'h020, 32'd12);
+    release_cores();
+
+    // A count that must survive
+    begin
+      cell_t item;
+      item      = '0;
+      item.pass = 2'd1;
+      item.data = cell_data(1, 1, 0, 1);
+      queue_cell(1, item);
+    end
+    for (int p = 0; p < 4; p++) begin
+      egress_gap_pct[p] = 10;
+      generator(p, 1, -1, 3'b111, 1, 16);
+    end
+    apb_write(ADDR_IRQ_ENABLE, 32'h0000_0FFF);
+    apb_write(12'(ADDR_PROBES + 16 * 2 + 4), 32'd1000);
+    apb_write(12'(ADDR_PROBES + 16 * 2), 32'h0002_0005);
+    apb_idle(30);
+    if (apb_irq !== 1'b1) fail("apb_irq low with a below-threshold probe enabled");
+
+    // An access that waits out the reset
+    @(negedge clk_apb);
+    rst_apb_n <= 1'b0;
+    apb_idle(3);
+    ref_model.reset_registers();
+    fork
+      begin
+        apb_transfer(0, ADDR_IRQ_ENABLE, '0, 4'b0000, data, error);
+      end
+      begin
+        apb_idle(5);
+        if (apb_pready !== 1'b0) fail("apb_pready high while the register file is in reset");
+        rst_apb_n <= 1'b1;
+      end
+    join
+    if (apb_waits < 4) begin
+      fail($sformatf("an APB access in reset completed after %0d wait states", apb_waits));
+    end
+    if (error !== 1'b0 || data !== 32'h0) begin
+      fail($sformatf("the access in reset returned %08h with PSLVERR %0b, expected 0 and 0", data, error));
+    end
+    if (apb_irq !== 1'b0) fail("apb_irq high after the register file reset");
+
+    // An access in the first cycle after the pin rises
+    apb_idle(2);
+    rst_apb_n <= 1'b0;
+    apb_idle(4);
+    fork
+      begin
+        @(negedge clk_apb);
+        rst_apb_n <= 1'b1;
+      end
+      begin
+        apb_transfer(0, ADDR_ID, '0, 4'b0000, data, error);
+      end
+    join
+    if (apb_waits < 2) begin
+      fail($sformatf("the first APB access after reset took %0d wait states", apb_waits));
+    end
+    if (error !== 1'b0 || data !== ID_VALUE) begin
+      fail($sformatf("the first APB access after reset returned %08h, PSLVERR %0b", data, error));
+    end
+
+    // Defaults back, probes stopped, counters kept
+    for (int c = 0; c < 3; c++) begin
+      apb_check(12'(ADDR_REGION + 4 * c), "REGION_SIZE after reset");
+      apb_check(12'(ADDR_DESC + 4 * c), "DESC_ENTRIES after reset");
+      apb_check(12'(ADDR_LIMIT + 4 * c), "CREDIT_LIMIT after reset");
+    end
+    apb_check(ADDR_IRQ_STATUS, "IRQ_STATUS after reset");
+    apb_check(12'(ADDR_PROBES + 16 * 2), "PROBE_CONTROL after reset");
+    apb_check(12'(ADDR_PROBES + 16 * 2 + 8), "PROBE_SAMPLE after reset");
+    apb_idle(40);
+    apb_check(12'(ADDR_COUNTERS + 16 * 1), "ORPHAN count kept over the register file reset");
+    apb_check(12'(ADDR_PROBES + 16 * 2 + 8), "PROBE_SAMPLE with the probe stopped");
+
+    // The core domains keep the configuration they run
+    wait_cycles(200);
+    generators_off();
+    settle("register file reset");
+    for (int p = 0; p < 4; p++) begin
+      if (egress_credit[p][0] != 12 || egress_credit[p][2] != 16) begin
+        fail($sformatf("in%0d holds %0d and %0d credits, expected the running 12 and 16", p,
+                       egress_credit[p][0], egress_credit[p][2]));
+      end
+    end
+
+    // North takes the defaults at its next reset, south keeps its own
+    @(cycle_done);
+    core_reset_assert(0);
+    wait_cycles(20);
+    core_reset_release(0);
+    wait_credits_home(200, "north defaults");
+    for (int p = 0; p < 4; p++) begin
+      generator(p, 1, -1, 3'b111, 1, 16);
+    end
+    for (int q = 0; q < 4; q++) stall_port(q, 3'b100);
+    wait_cycles(300);
+    for (int q = 0; q < 4; q++) stall_port(q, 0);
+    wait_cycles(300);
+    generators_off();
+    settle("mixed configuration");
+    check_counters();
+  endtask
+
+  // Cell order with one-cycle credit stalls
+  task automatic test_order();
+    cycle_limit = 16000;
+    set_ingress(0, 2, 35);
+    power_up();
+    for (int c = 0; c < 3; c++) apb_write(12'(ADDR_LIMIT + 4 * c), 32'd2);
+    release_cores();
+    for (int p = 0; p < 4; p++) begin
+      egress_gap_pct[p] = 25;
+      generator(p, 1, PERMUTATION[p], 3'b111, 1, 8);
+    end
+    wait_cycles(2500);
+    for (int p = 0; p < 4; p++) begin
+      egress_gap_pct[p] = 50;
+      generator(p, 1, p, 3'b111, 1, 4);
+    end
+    wait_cycles(1500);
+    generators_off();
+    settle("order");
+    check_counters();
+  endtask
+
+  // ====================================================================
+  // Run
+  // ====================================================================
+
+  initial begin
+    ref_model     = new();
+    errors        = 0;
+    cycle         = 0;
+    cycle_limit   = 20000;
+    window_start  = -1;
+    window_cells  = 0;
+    packet_serial = 0;
+    idle_junk     = 0;
+    for (int d = 0; d < 2; d++) begin
+      fall_cycle[d] = -100;
+      rise_cycle[d] = 0;
+      flushed[d]    = 1;
+    end
+    for (int p = 0; p < 4; p++) begin
+      egress_pointer[p]     = 0;
+      egress_gap_pct[p]     = 0;
+      overflow_go[p]        = 0;
+      gen_mode[p]           = 0;
+      port_cells[p]         = 0;
+      first_cell_after[p]   = -1;
+      credit_probe_cycle[p] = -1;
+      credit_probe_seen[p]  = -1;
+      sends[p]              = 0;
+      captured_valid[p]     = 0;
+      out_last[p]           = '0;
+      for (int c = 0; c < 3; c++) begin
+        egress_credit[p][c]   = 0;
+        cap_reported[p][c]    = 0;
+        ingress_count[p][c]   = 16;
+        ingress_stall[p][c]   = 0;
+        ingress_release[p][c] = 0;
+        channel_cells[p][c]   = 0;
+      end
+      for (int s = 0; s < 4; s++) egress_hold[p][s] = 0;
+    end
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    trace = $test$plusargs("trace");
+    void'($urandom(seed));
+    $display("test %s, seed %0d", test_name, seed);
+
+    case (test_name)
+      "workload":   test_workload();
+      "latency":    test_latency();
+      "contention": test_contention();
+      "deadlock":   test_deadlock();
+      "one_cell":   test_one_cell();
+      "max_length": test_max_length();
+      "apb":        test_apb();
+      "errors":     test_errors();
+      "reset_core": test_reset_core();
+      "reset_apb":  test_reset_apb();
+      "order":      test_order();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // Whole-run watchdog in simulated time
+  initial begin
+    #200us;
+    $display("ERROR watchdog: run %s still going at 200 us", test_name);
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+endmodule

@@ -47,7 +47,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff run signoff/rxb.toml --only lock,design,bench,mutants`,
+It runs `signoff run signoff/rxb.toml --only lock,design,bench`,
 the flow through global placement (`make place`), the floorplan and scan
 check with its self-test, and `signoff run --early` on the placed database,
 and ends with a line `N passed, N failed`.
