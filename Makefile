@@ -137,16 +137,17 @@ cts: $(PLACED)
 	  $(ORFS) clean_cts; \
 	  $(ORFS) do-cts; \
 	  $(call stamp_write,cts); \
+	  $(MAKE) --no-print-directory report STAGE=cts; \
 	fi
-	@$(MAKE) --no-print-directory report STAGE=cts
 
 # ======================================================================
 # Global and detailed route
 # ======================================================================
 
 # Detailed routing starts only once setup at SS is within this slack
-# after the global-route repair (ps). A trial that routes to find pin
-# access and DRC problems sets it lower on the command line.
+# after the global-route repair (ps). A trial that routes only to find
+# pin access and DRC problems sets it lower on the command line, and can
+# leave out the repair there with SKIP_INCREMENTAL_REPAIR=1.
 ROUTE_WNS_LIMIT ?= -50
 
 grt: cts
@@ -158,6 +159,7 @@ grt: cts
 	  $(ORFS) clean_route; \
 	  $(ORFS) RXB_REPORT_OUT=$(BACKEND)/grt do-5_1_grt; \
 	  $(call stamp_write,grt); \
+	  $(MAKE) --no-print-directory report STAGE=grt; \
 	fi
 
 route: grt
@@ -219,10 +221,19 @@ views: final
 	  $(call stamp_write,views); \
 	fi
 
-picture: final
-	mkdir -p $(VIEWS)
-	klayout -zz -rd input=$(RESULTS)/6_final.gds -rd output=$(VIEWS)/rxb_layout.png \
-	  -r scripts/layout_picture.py
+# Drawn from a DEF and the LEFs, since the SRAMs have no GDS in the kit.
+# PICTURE_DEF and PICTURE pick another database, the placed one say.
+PICTURE_LEFS   = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, asap7_tech_1x_201209.lef \
+                   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
+                   asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram7_64x28.lef)
+PICTURE_DEF   ?= $(RESULTS)/6_final.def
+PICTURE       ?= $(VIEWS)/rxb_layout.png
+
+picture:
+	@test -f $(PICTURE_DEF) || { echo "picture: no $(PICTURE_DEF); run make final first" >&2; exit 1; }
+	mkdir -p $(dir $(PICTURE))
+	klayout -zz -rd input=$(PICTURE_DEF) -rd lefs="$(PICTURE_LEFS)" -rd output=$(PICTURE) \
+	  -r scripts/layout_picture.py 2>&1 | grep -v '^Warning'
 
 # ======================================================================
 # ECO
@@ -238,14 +249,15 @@ eco: final
 # Reports
 # ======================================================================
 
-# Each stage's report runs in a session of its own on the saved database,
-# so that it can be redone without the stage.
+# The clock tree and global route reports run in a session of their own
+# on the saved database, so that they can be redone without the stage.
+# The final stage reports from its own session, on extracted parasitics.
 STAGE          ?= cts
 report:
 	mkdir -p $(BACKEND)/$(STAGE)
 	$(ORFS) RXB_REPORT_OUT=$(BACKEND)/$(STAGE) RXB_STAGE=$(STAGE) \
 	  RUN_LOG_NAME_STEM=$(STAGE)_report run \
-	  RUN_SCRIPT=$(CURDIR)/flow/$(STAGE)_report.tcl > $(BACKEND)/$(STAGE)_report.log 2>&1
+	  RUN_SCRIPT=$(CURDIR)/flow/cts_report.tcl > $(BACKEND)/$(STAGE)_report.log 2>&1
 
 signoff:
 	@echo "$@: this stage is not in the flow yet" >&2; exit 1
@@ -278,3 +290,5 @@ ci:
 
 include scripts/scan_shift_sim.mk
 include flow/model.mk
+include scripts/checks.mk
+include tb/bench.mk

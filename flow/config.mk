@@ -117,9 +117,14 @@ export POST_CTS_TCL            = $(RXB_FLOW)/cts_post.tcl
 export RXB_CLOCK_LAYER         = M5
 export CTS_BUF_LIST            = BUFx12f_ASAP7_75t_L
 
-# Repair fixes the worst paths of every group and a quarter of the
-# other violating endpoints, which bounds its run time at this size.
-export TNS_END_PERCENT         = 25
+# Repair fixes the worst paths of every group and 5% of the other
+# violating endpoints. At a quarter, setup repair after the tree had not
+# ended after 20 minutes at this size.
+export TNS_END_PERCENT         = 5
+
+# Setup repair passes at most. On the trial placement the worst slack
+# stopped improving after about 700, and repair went on past 1,200.
+export RXB_SETUP_ITERATIONS    = 800
 
 # ======================================================================
 # Global and detailed route
@@ -130,7 +135,7 @@ export POST_GLOBAL_ROUTE_TCL   = $(RXB_FLOW)/route_post_grt.tcl
 
 # Capacity kept free for the detailed router, by layer. The placer has
 # read the platform's 0.25 already; these apply to global routing alone.
-export RXB_LAYER_ADJUSTMENT    = M2 0.40 M3 0.30 M4 0.20 M5 0.10 M6 0.10 M7 0.10
+export RXB_LAYER_ADJUSTMENT    = M2 0.35 M3 0.25 M4 0.20 M5 0.10 M6 0.10 M7 0.10
 
 # ======================================================================
 # Finishing

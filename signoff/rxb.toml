@@ -7,7 +7,7 @@ include = "signoff/rxb.limits.toml"
 design  = "design.json"
 
 [files]
-synth = "build/orfs/results/asap7/rxb/base/1_synth.v"
+synth = "build/orfs/results/asap7/rxb/base/1_2_yosys.v"
 odb   = "build/orfs/results/asap7/rxb/base/6_final.odb"
 gds   = "build/orfs/results/asap7/rxb/base/6_final.gds"
 
