@@ -75,6 +75,7 @@
       "+test=workload",
       "+test=latency",
       "+test=contention",
+      "+test=contention +seed=2",
       "+test=deadlock",
       "+test=one_cell",
       "+test=max_length",

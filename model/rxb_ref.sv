@@ -56,10 +56,6 @@ package rxb_ref;
     logic [127:0] data;
   } cell_t;
 
-  function automatic bit north(int pipe);
-    return pipe < 2;
-  endfunction
-
   function automatic int domain_of(int pipe);
     return pipe < 2 ? 0 : 1;
   endfunction

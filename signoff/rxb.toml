@@ -49,3 +49,19 @@ reason = "scan flip-flops and chains are inserted after synthesis, at floorplan 
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock domain to the next"
+
+# ======================================================================
+# Faults that the bench must catch
+# ======================================================================
+
+[[fault]]
+patch = "tests/faults/dropped_credit_pulse.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/reordering_bypass.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/lost_closing_cell.patch"
+fails = "bench"

@@ -213,16 +213,16 @@ module rxb_tb;
 
   send_t  egress_queue   [4][4][$];
   send_t  captured       [4];
+  cell_t  inject_cell    [4];
+  bit     inject_valid   [4];
   bit     captured_valid [4];
   int     egress_credit  [4][3];
   bit     cap_reported   [4][3];
   int     egress_pointer [4];
   int     egress_gap_pct [4];
-  bit     egress_hold    [4][4];
   bit     overflow_go    [4];
   bit     idle_junk;
   int     packet_serial;
-  longint last_send      [4];
   int     sends          [4];
 
   // Traffic generators
@@ -243,7 +243,6 @@ module rxb_tb;
   int     skip_pct       [4];
   longint port_cells     [4];
   longint channel_cells  [4][3];
-  longint first_cell_after[4];
 
   // Held output values
   logic [139:0] out_last [4];
@@ -325,7 +324,6 @@ module rxb_tb;
           ingress_count[q][c] = ref_model.delivery_limit(q, c);
           credit_due[q][c]    = {};
         end
-        first_cell_after[q] = -1;
       end
     end
   endtask
@@ -420,7 +418,6 @@ module rxb_tb;
     item.data  = out_data[q];
     channel    = item.pass;
 
-    if (first_cell_after[q] < 0) first_cell_after[q] = cycle;
     if (credit_probe_cycle[q] >= 0 && credit_probe_seen[q] < 0) credit_probe_seen[q] = cycle;
 
     // Credit counter as the ingress pipe sees it
@@ -516,13 +513,27 @@ module rxb_tb;
       in_data[p]  <= {$urandom(), $urandom(), $urandom(), $urandom()};
     end
 
+    // A cell that the model must not see, driven even in reset
+    if (inject_valid[p]) begin
+      inject_valid[p] = 0;
+      in_valid[p] <= 1'b1;
+      in_start[p] <= inject_cell[p].start;
+      in_end[p]   <= inject_cell[p].last;
+      in_empty[p] <= inject_cell[p].empty;
+      in_dest[p]  <= inject_cell[p].dest;
+      in_pass[p]  <= inject_cell[p].pass;
+      in_data[p]  <= inject_cell[p].data;
+      if (trace) $display("%0d in%0d %s (ignored)", cycle, p, cell_text(inject_cell[p]));
+      return;
+    end
+
     if (!reset_pin(domain)) return;
     if (egress_gap_pct[p] > 0 && int'($urandom_range(99, 0)) < egress_gap_pct[p]) return;
 
     found = 0;
     for (int i = 0; i < 4 && !found; i++) begin
       stream = (egress_pointer[p] + i) % 4;
-      if (egress_queue[p][stream].size() == 0 || egress_hold[p][stream]) continue;
+      if (egress_queue[p][stream].size() == 0) continue;
       entry = egress_queue[p][stream][0];
       case (entry.kind)
         CREDITED:   found = stream < 3 && egress_credit[p][stream] > 0;
@@ -536,7 +547,6 @@ module rxb_tb;
     egress_pointer[p] = (stream + 1) % 4;
     if (entry.kind == CREDITED) egress_credit[p][stream]--;
     if (entry.kind == UNCREDITED) overflow_go[p] = 0;
-    last_send[p] = cycle;
     sends[p]++;
 
     in_valid[p] <= 1'b1;
@@ -853,15 +863,7 @@ module rxb_tb;
     wait_credits_home(200, "credits after reset");
   endtask
 
-  // Cells that one intake port has still to send
-  function automatic int queued(int p);
-    int n;
-    n = 0;
-    for (int s = 0; s < 4; s++) n += egress_queue[p][s].size();
-    return n;
-  endfunction
-
-  // Wait until a port has been quiet and a pipe's credits have not moved
+  // Wait until no cell moves and no credit count changes for a while
   task automatic wait_still(int cycles, int limit, string what);
     longint last_total;
     longint total;
@@ -942,16 +944,17 @@ module rxb_tb;
 
     ref_model.latency_on = 1;
     for (int round = 0; round < 2; round++) begin
-      // Lone cells into an idle block
-      for (int k = 0; k < 12; k++) begin
+      // Lone packets of every length into an idle block
+      for (int k = 0; k < 26; k++) begin
         for (int p = 0; p < 4; p++) begin
-          queue_packet(p, round == 0 ? PERMUTATION[p] : p, $urandom_range(2, 0), 1);
+          queue_packet(p, round == 0 ? PERMUTATION[p] : p ^ 1, $urandom_range(2, 0), k % 13 + 1);
         end
-        wait_cycles(24);
+        wait_cycles(32);
       end
-      // Back-to-back packets
+      // Back-to-back packets of four cells or more, which leave at one cell
+      // a cycle, so no cell queues behind another
       for (int p = 0; p < 4; p++) begin
-        generator(p, 1, round == 0 ? PERMUTATION[p] : p ^ 1, 3'b111, 1, 13);
+        generator(p, 1, round == 0 ? PERMUTATION[p] : p ^ 1, 3'b111, 4, 13);
       end
       wait_cycles(400);
       generators_off();
@@ -1518,17 +1521,19 @@ module rxb_tb;
     @(cycle_done);
     core_reset_assert(domain);
     stall_port(near, 3'b001);
-    wait_cycles(24);
+    wait_cycles(23);
 
-    // Release, and drive a cell at the first edge after it
+    // Release, with a cell at the first edge after it, which the intake
+    // must ignore because its domain is still in reset
+    inject_cell[near]       = '0;
+    inject_cell[near].start = 1'b1;
+    inject_cell[near].last  = 1'b1;
+    inject_cell[near].dest  = 2'(far);
+    inject_cell[near].data  = {32'hDEAD_0000, 96'h0};
+    inject_valid[near]      = 1;
+    @(cycle_done);
     core_reset_release(domain);
     count_before = channel_cells[near][0];
-    in_valid[near] <= 1'b1;
-    in_start[near] <= 1'b1;
-    in_end[near]   <= 1'b1;
-    in_pass[near]  <= 2'd0;
-    in_dest[near]  <= 2'(far);
-    in_data[near]  <= {32'hDEAD_0000, 96'h0};
     generator(near_other, 1, far, 3'b111, 1, 10);
     queue_packet(near, far, 0, 6);
     queue_packet(near, near_other, 2, 3);
@@ -1676,18 +1681,34 @@ module rxb_tb;
   // Cell order with one-cycle credit stalls
   task automatic test_order();
     cycle_limit = 16000;
-    set_ingress(0, 2, 35);
     power_up();
-    for (int c = 0; c < 3; c++) apb_write(12'(ADDR_LIMIT + 4 * c), 32'd2);
     release_cores();
+
+    // Credits come back a little late, so each counter touches zero for a
+    // cycle at a time and the prefetch then drains at full speed while
+    // later cells sit in the staging buffer
+    set_ingress(13, 17, 0);
+    for (int p = 0; p < 4; p++) generator(p, 1, PERMUTATION[p], 3'b111, 1, 8);
+    wait_cycles(1200);
+    for (int p = 0; p < 4; p++) generator(p, 1, p ^ 1, 3'b011, 2, 6);
+    wait_cycles(1000);
+    generators_off();
+    settle("order with late credits");
+
+    // A credit limit of 2 with random one-cycle holds and gaps in the traffic
+    for (int c = 0; c < 3; c++) apb_write(12'(ADDR_LIMIT + 4 * c), 32'd2);
+    apb_idle(2);
+    @(cycle_done);
+    core_reset_assert(0);
+    core_reset_assert(1);
+    wait_cycles(20);
+    core_reset_release(0);
+    core_reset_release(1);
+    wait_credits_home(200, "credit limit 2");
+    set_ingress(0, 2, 35);
     for (int p = 0; p < 4; p++) begin
       egress_gap_pct[p] = 25;
       generator(p, 1, PERMUTATION[p], 3'b111, 1, 8);
-    end
-    wait_cycles(2500);
-    for (int p = 0; p < 4; p++) begin
-      egress_gap_pct[p] = 50;
-      generator(p, 1, p, 3'b111, 1, 4);
     end
     wait_cycles(1500);
     generators_off();
@@ -1719,11 +1740,11 @@ module rxb_tb;
       overflow_go[p]        = 0;
       gen_mode[p]           = 0;
       port_cells[p]         = 0;
-      first_cell_after[p]   = -1;
       credit_probe_cycle[p] = -1;
       credit_probe_seen[p]  = -1;
       sends[p]              = 0;
       captured_valid[p]     = 0;
+      inject_valid[p]       = 0;
       out_last[p]           = '0;
       for (int c = 0; c < 3; c++) begin
         egress_credit[p][c]   = 0;
@@ -1733,7 +1754,6 @@ module rxb_tb;
         ingress_release[p][c] = 0;
         channel_cells[p][c]   = 0;
       end
-      for (int s = 0; s < 4; s++) egress_hold[p][s] = 0;
     end
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
