@@ -127,8 +127,9 @@ The fields are used as follows:
 * ``dest`` and ``empty`` are taken from the start cell and the end cell of
   the packet. They are ignored on other cells.
 * A packet holds at most 1,024 cells. The 1,024th cell of a longer packet is
-  delivered with ``end`` and ``error`` set, and the remaining cells up to the
-  packet's end cell are dropped as cells without an open packet.
+  delivered with ``end`` and ``error`` set and ``empty`` zero, and the
+  remaining cells up to the packet's end cell are dropped as cells without
+  an open packet.
 
 Cells that break these rules are handled as in section 9 and counted in the
 register file.
@@ -230,7 +231,12 @@ The order rules that a user can rely on are:
 
 Without contention, a cell takes at most 8 cycles from the edge at which it
 is captured at the intake pins to the edge after which it is driven on the
-delivery pins. A credit pulse captured at a delivery port, for a channel
+delivery pins. Without contention means that no other intake port sends to
+the same delivery port and that the traffic stays within the throughput
+below (lone packets of any length, or sustained packets of four cells or
+more), so that no cell queues behind another. Back-to-back packets of one
+to three cells can queue, and a queued cell of channel 0 or 1 is then
+overtaken by later cells of channel 2. A credit pulse captured at a delivery port, for a channel
 whose counter was zero and whose next cell is waiting, is followed by that
 cell within 5 cycles.
 
@@ -271,9 +277,9 @@ rst_north_n     Pipes 0 and 1 lose every cell held in the block and every
                 delivery port 2 or 3, with at least one cell sent, is closed
                 by one extra cell with ``end`` and ``error`` set, sent on that
                 port after a credit. A packet from pipe 2 or 3 that is open on
-                delivery port 0 or 1 is discarded at its source up to its end
-                cell, and its slots are freed. Packets of pipes 2 and 3 that
-                have not started wait. Delivery ports 0 and 1 reload their
+                delivery port 0 or 1, with at least one cell sent, is
+                discarded at its source up to its end cell, and its slots are
+                freed. Packets of pipes 2 and 3 that have not started wait. Delivery ports 0 and 1 reload their
                 credit counters from the credit limits.
 rst_south_n     The same, with north and south exchanged.
 rst_apb_n       Registers return to their defaults, probes and the interrupt

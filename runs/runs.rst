@@ -30,3 +30,5 @@ placement_3 place        -68.0     -4.7      not run    0.177     --    10,925.0
 * placement_1.rst: first synthesis and placement, size and depth.
 * placement_2.rst: after the first round of RTL timing work.
 * placement_3.rst: after the second round, with the placed picture.
+* bench_1.rst: the top-level bench against the RTL, the rules it settled,
+  and the mutant scores.

@@ -11,15 +11,75 @@ escape) keep the recirculation free of deadlock. An APB4 register file holds
 region sizes, credit limits and twelve queue-occupancy probes. The block is
 one flat hardened level in ASAP7 at 1.0625 GHz (941 ps), with 12 SRAM macros.
 
-LAYOUT_PICTURE
+![Placed layout of rxb](runs/rxb_layout.png)
+
+The picture is the placed design of run placement_3 (412.6 x 108.0 um die):
+the eight 256x128 banks stand upright in four pairs, each pair around the
+channel that holds its pipe's buffer logic, pipes 0 and 2 in the west half
+and 3 and 1 in the east half, with the descriptor memories at the ends of
+the outer pairs. It is not yet routed.
 
 ## Status
 
-STATUS_TEXT
+The design is **not signed off**. The figures below come from commit
+COMMIT_ID and the runs it names (`runs/runs.rst`).
+
+Closed at this commit:
+
+- Specification (`doc/spec.rst`), interface datasheet (`doc/interface.rst`),
+  review table with 17 cases (`doc/design_review.rst`), integration notes,
+  scan and protocol-model documents.
+- Protocol models in Murphi: `make model` passes four runs and
+  `make model-selftest` shows each model failing on a broken rule.
+- The whole RTL at full size, with `PREFETCH_DEPTH` 3.
+- The top-level bench: all twelve runs pass under `signoff`; the workload
+  measures 544.00 Gb/s, also at prefetch depths 2 and 4 (`make
+  bench-depths`), and three deliberate faults in `tests/faults` are caught.
+- The flow through global placement, with scan (16 chains) and the
+  floorplan check, run by CI with `signoff run --early`.
+
+Open at this commit (each stands in `signoff/pending` where `signoff`
+judges it):
+
+- Size: 72,150 placed cells against the plan's 48,000. The base logic (14,057
+  flip-flops) is about twice the plan's estimate; depth 2 would save about
+  7,000 cells but misses timing on the refill path, so depth 3 stays.
+- Placed setup at SS is -68.0 ps before repair (aim about -47 ps). The
+  remaining paths are the north reset's fan-out into the south outputs'
+  allocator state and one counter path in each cell buffer.
+- Clock tree, routing, GDS, hand-off views and the full sign-off run have
+  not run on this RTL. Their scripts exist (`make cts grt route final views
+  picture eco`), and a trial on an earlier placement reached setup repair
+  after the tree (WNS -36.4 ps at SS, hold -103 ps before hold repair).
+- Mutants: 21 of 30 caught over all modules (bar 85%) and 13 of 20 in
+  control logic (bar 70%); the survivors need better tests. Coverage has
+  not been measured yet.
+- RTL freeze has not been declared.
 
 ## Targets and results
 
-TARGET_TABLE
+The targets of the requirements are listed below with the measured figure
+and the run that gave it. A dash means that no run has measured it yet.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Throughput, packets of 4 cells or more | 544 Gb/s | 544.00 Gb/s | bench `test=workload` |
+| Throughput at `PREFETCH_DEPTH` 2 and 4 | 544 Gb/s | 544.00 and 544.00 Gb/s | `make bench-depths` |
+| Cell latency, pin to pin, uncontended | 8 cycles | 7 cycles | bench `test=latency` |
+| Credit to cell latency | 5 cycles | 3 cycles | bench `test=latency` |
+| Setup at SS, functional mode | 0 ps | -68.0 ps, placed, ideal clocks, before repair | placement_3 |
+| Setup at SS, shift mode | 0 ps | - | - |
+| Hold at SS, TT, FF, both modes | 0 ps | - | - |
+| Insertion delay, clk_n and clk_s | 350 ps | 302.9 and 279.2 ps at SS, earlier RTL, estimated parasitics | trial tree |
+| Skew, clk_n and clk_s | 80 ps | 80.2 and 59.2 ps at SS (miss), same trial | trial tree |
+| Median sink latencies matched | 25 ps | 18.0 ps, same trial | trial tree |
+| Hold-repair buffers | 9% of cell area | - | - |
+| SLVT share | 32% of cells | 6.1% | placement_3 |
+| Static IR drop per rail | 3% | - (grid estimate 1.6%) | - |
+| Scan chains | 16 within 10% | 16 chains of 847 to 917 flops (8.3%), 1 lockup latch | placement_3 |
+| Utilization at floorplan | 53% | 53.5% | placement_3 |
+| Placed instances | about 48,000 | 72,150 (open) | placement_3 |
+| Outline | about 4:1 | core 408.2 x 103.7 um (3.94) | placement_3 |
 
 ## Layout of the repository
 
@@ -47,7 +107,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff run signoff/rxb.toml --only lock,design,bench`,
+It runs `signoff run signoff/rxb.toml --only lock,design,bench,mutants`,
 the flow through global placement (`make place`), the floorplan and scan
 check with its self-test, and `signoff run --early` on the placed database,
 and ends with a line `N passed, N failed`.
