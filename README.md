@@ -21,8 +21,11 @@ the outer pairs. It is not yet routed.
 
 ## Status
 
-The design is **not signed off**. The figures below come from commit
-COMMIT_ID and the runs it names (`runs/runs.rst`).
+The design is **not signed off**. The RTL has not changed since commit
+56566be, and every figure below comes from that RTL: the placement figures
+from run placement_3 at that commit, and the bench figures from the bench of
+this commit (runs `runs/runs.rst`, `runs/bench_1.rst`). The clock-tree
+figures come from a trial on an earlier placement and say so.
 
 Closed at this commit:
 
@@ -77,9 +80,14 @@ and the run that gave it. A dash means that no run has measured it yet.
 | SLVT share | 32% of cells | 6.1% | placement_3 |
 | Static IR drop per rail | 3% | - (grid estimate 1.6%) | - |
 | Scan chains | 16 within 10% | 16 chains of 847 to 917 flops (8.3%), 1 lockup latch | placement_3 |
+| Scan shift through every chain | 16 chains | 16 of 16 pass, 128 bits each | `make scan-sim` on the placement_3 netlist |
+| Control outputs known after reset | none unknown | none unknown | `make check-xprop` (Icarus, four-state) on the RTL |
 | Utilization at floorplan | 53% | 53.5% | placement_3 |
 | Placed instances | about 48,000 | 72,150 (open) | placement_3 |
 | Outline | about 4:1 | core 408.2 x 103.7 um (3.94) | placement_3 |
+
+Flat timing across a hierarchy does not apply: `rxb` is one flat level with
+no hardened partition.
 
 ## Layout of the repository
 
@@ -113,7 +121,9 @@ check with its self-test, and `signoff run --early` on the placed database,
 and ends with a line `N passed, N failed`.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make model`
-(protocol models, outside CI), `make scan-sim`, `make bench-depths`
-(throughput at prefetch depths 2 and 4), and the later stages named in the
-status above. `build/` holds every result; each stage redoes when the
+and `make model-selftest` (protocol models, outside CI), `make scan-sim` and
+`make scan-sim-cut`, `make bench-depths` (throughput at prefetch depths 2
+and 4), `make checks` and `make checks-selftest` (hold buffers by class,
+clock figures, SLVT share, four-state run), and the later stages named in
+the status above. `build/` holds every result; each stage redoes when the
 content of its inputs changes.
