@@ -22,6 +22,9 @@ Run         Stage        WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC   Cell are
 placement_1 place        -152.8    -115.2    not run    1.78%     --    11,350.5       as first written
 placement_2 place        -128.7    -65.0     not run    see rec.  --    10,917.3       pipe and allocator paths
 placement_3 place        -68.0     -4.7      not run    0.177     --    10,925.0       one-hot hand-over, 56566be
+trial c5    cts repair   -36.4     -29.4     -103.0     --        --    --             as placement_1
+trial c6    cts, hold    see rec.  see rec.  repaired   --        --    12,777.5       as placement_1
+trial g1    global route -333.1    -331.9    -55.9      0         --    12,777.5       as placement_1
 =========== ============ ========= ========= ========== ========= ===== ============== ========================
 
 2 Records
@@ -30,5 +33,6 @@ placement_3 place        -68.0     -4.7      not run    0.177     --    10,925.0
 * placement_1.rst: first synthesis and placement, size and depth.
 * placement_2.rst: after the first round of RTL timing work.
 * placement_3.rst: after the second round, with the placed picture.
+* trial_cts_grt.rst: clock tree and global route on a copy of placement_1.
 * bench_1.rst: the top-level bench against the RTL, the rules it settled,
   and the mutant scores.

@@ -25,7 +25,7 @@ The design is **not signed off**. The RTL has not changed since commit
 56566be, and every figure below comes from that RTL: the placement figures
 from run placement_3 at that commit, and the bench figures from the bench of
 this commit (runs `runs/runs.rst`, `runs/bench_1.rst`). The clock-tree
-figures come from a trial on an earlier placement and say so.
+figures come from a trial on a copy of the first placement and say so.
 
 Closed at this commit:
 
@@ -52,8 +52,11 @@ judges it):
   allocator state and one counter path in each cell buffer.
 - Clock tree, routing, GDS, hand-off views and the full sign-off run have
   not run on this RTL. Their scripts exist (`make cts grt route final views
-  picture eco`), and a trial on an earlier placement reached setup repair
-  after the tree (WNS -36.4 ps at SS, hold -103 ps before hold repair).
+  picture eco`). A trial on a copy of the first placement built the trees
+  (insertion 474 and 526 ps, skew 106 and 159 ps at SS: both over their
+  limits), repaired setup to -36.4 ps and hold with 6.8% of the cell area in
+  HB cells, and routed globally without overflow, with an access point for
+  every bank pin (`runs/trial_cts_grt.rst`).
 - Mutants: 21 of 30 caught over all modules (bar 85%) and 13 of 20 in
   control logic (bar 70%); the survivors need better tests. Coverage has
   not been measured yet.
@@ -73,10 +76,10 @@ and the run that gave it. A dash means that no run has measured it yet.
 | Setup at SS, functional mode | 0 ps | -68.0 ps, placed, ideal clocks, before repair | placement_3 |
 | Setup at SS, shift mode | 0 ps | - | - |
 | Hold at SS, TT, FF, both modes | 0 ps | - | - |
-| Insertion delay, clk_n and clk_s | 350 ps | 302.9 and 279.2 ps at SS, earlier RTL, estimated parasitics | trial tree |
-| Skew, clk_n and clk_s | 80 ps | 80.2 and 59.2 ps at SS (miss), same trial | trial tree |
-| Median sink latencies matched | 25 ps | 18.0 ps, same trial | trial tree |
-| Hold-repair buffers | 9% of cell area | - | - |
+| Insertion delay, clk_n and clk_s | 350 ps | 474.4 and 525.5 ps at SS (miss), first RTL, estimated parasitics | trial c6 |
+| Skew, clk_n and clk_s | 80 ps | 105.5 and 158.6 ps at SS (miss), same trial | trial c6 |
+| Median sink latencies matched | 25 ps | 3.0 ps, same trial | trial c6 |
+| Hold-repair buffers | 9% of cell area | 6.80% after the tree, same trial, not yet routed | trial c6 |
 | SLVT share | 32% of cells | 6.1% | placement_3 |
 | Static IR drop per rail | 3% | - (grid estimate 1.6%) | - |
 | Scan chains | 16 within 10% | 16 chains of 847 to 917 flops (8.3%), 1 lockup latch | placement_3 |
