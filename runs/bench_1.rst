@@ -95,3 +95,17 @@ of one bank that no run drives through the banks with both values, and
 details of the cell buffer's packet state and of the allocator's grant
 order. Both items stand in ``signoff/pending`` until the bench gains the
 tests.
+
+The bench then gained tests aimed at the survivors: random data in bits that
+a packet index had held at zero, error cases and counter checks on every
+pipe, every probe, an odd descriptor share in both core domains, a backlog
+on every output and channel compared with the probes, and four contention
+phases. A fairness check on grants was written and withdrawn, since the
+pins do not show whether an input is requesting. The scores became::
+
+    all modules      25 of 30 (83.3%, bar 85%)
+    control logic    14 of 20 (70%, bar 70%)
+
+Survivors 5, 22, 23, 25 and 30 remain (a prefetch entry of one channel, the
+allocator's next slot and round-robin priority, the queued and
+free-descriptor counts).

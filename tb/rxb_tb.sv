@@ -333,8 +333,8 @@ module rxb_tb;
   // ====================================================================
 
   function automatic logic [127:0] cell_data(int pipe, int channel, int serial, int index);
-    return {4'hC, pipe[3:0], channel[3:0], 4'h0, serial[23:0], index[15:0],
-            $urandom(), $urandom(), 8'($urandom())};
+    return {4'hC, pipe[3:0], channel[3:0], 4'($urandom()), serial[23:0], 4'($urandom()),
+            index[11:0], $urandom(), $urandom(), 8'($urandom())};
   endfunction
 
   function automatic void queue_packet(int pipe, int destination, int channel, int length,
@@ -1038,6 +1038,12 @@ module rxb_tb;
         for (int p = 0; p < 4; p++) generator(p, 1, p == target ? -1 : target, 3'b111, 1, 20, 4'hF);
       end
     end
+
+    // Every input contends for every output on every channel
+    for (int q = 0; q < 4; q++) begin
+      for (int p = 0; p < 4; p++) generator(p, 1, q, 3'b111, 1, 8);
+      wait_cycles(400);
+    end
     generators_off();
     settle("contention", 6000);
     check_counters();
@@ -1174,6 +1180,10 @@ module rxb_tb;
     logic [31:0] data;
     logic [11:0] address;
     int          delivered;
+    int          length;
+    int          occupancy;
+    int          backlog_sent  [4][3];
+    int          backlog_start [4][3];
     cycle_limit = 60000;
     set_ingress(0, 6, 0);
     power_up();
@@ -1285,6 +1295,9 @@ module rxb_tb;
     probe_step(4, COMPARE_EQUAL, 0, 0, 1, 1);
     probe_step(4, COMPARE_ABOVE, 0, 0, 0, 1);
     probe_step(11, COMPARE_BELOW, 1, 0, 1, 7);
+    for (int q = 1; q < 11; q++) begin
+      if (q != 4) probe_step(q, COMPARE_EQUAL, 0, 0, 1, 1 + q % 4);
+    end
 
     // Two probes, one of them masked
     apb_write(ADDR_IRQ_STATUS, 32'hFFF);
@@ -1371,6 +1384,53 @@ module rxb_tb;
     generators_off();
     settle("credit limit 4");
     check_counters();
+
+    // Odd descriptor share of channel 1 on both core domains
+    apb_write(12'h024, 32'd13);
+    apb_idle(4);
+    @(cycle_done);
+    core_reset_assert(0);
+    core_reset_assert(1);
+    wait_cycles(20);
+    core_reset_release(0);
+    core_reset_release(1);
+    wait_credits_home(200, "odd descriptor share");
+    for (int p = 0; p < 4; p++) begin
+      if (egress_credit[p][0] != 24 || egress_credit[p][1] != 13 || egress_credit[p][2] != 10) begin
+        fail($sformatf("in%0d credits with a share of 13: %0d, %0d and %0d, expected 24, 13 and 10",
+                       p, egress_credit[p][0], egress_credit[p][1], egress_credit[p][2]));
+      end
+    end
+    for (int p = 0; p < 4; p++) generator(p, 1, -1, 3'b010, 1, 6);
+    wait_cycles(300);
+    generators_off();
+    settle("share of 13");
+
+    // Backlog on every pipe and channel, read by every probe
+    for (int q = 0; q < 4; q++) stall_port(q, 3'b111);
+    for (int p = 0; p < 4; p++) begin
+      for (int c = 0; c < 3; c++) begin
+        backlog_sent[p][c]  = 0;
+        backlog_start[p][c] = channel_cells[PERMUTATION[p]][c];
+        for (int k = pick(1, 4); k > 0; k--) begin
+          length = pick(1, 12);
+          queue_packet(p, PERMUTATION[p], c, length);
+          backlog_sent[p][c] += length;
+        end
+      end
+    end
+    wait_cycles(60);
+    wait_still(30, 1500, "backlog");
+    for (int p = 0; p < 4; p++) begin
+      for (int c = 0; c < 3; c++) begin
+        occupancy = backlog_sent[p][c] - egress_queue[p][c].size() -
+                    (channel_cells[PERMUTATION[p]][c] - backlog_start[p][c]);
+        probe_step(3 * p + c, COMPARE_EQUAL, occupancy, occupancy, 1, 1 + c);
+      end
+    end
+    for (int q = 0; q < 4; q++) stall_port(q, 0);
+    settle("backlog");
+    check_counters();
   endtask
 
   task automatic probe_step(int probe, int compare, int threshold, int occupancy, bit match,
@@ -1435,6 +1495,25 @@ module rxb_tb;
     queue_packet(3, 2, 3, 1, FREE);
     queue_packet(3, 0, 1, 2);
     settle("orphans, cuts and pass 3");
+
+    // Orphans, cuts and pass 3 on every pipe
+    for (int p = 0; p < 4; p++) begin
+      item      = '0;
+      item.pass = 2'((p + 1) % 3);
+      item.dest = 2'((p + 1) % 4);
+      for (int k = 0; k < (p == 2 ? 130 : 3); k++) begin
+        item.last = k[0];
+        item.data = cell_data(p, (p + 1) % 3, 0, k);
+        queue_cell(p, item);
+      end
+      queue_packet(p, (p + 2) % 4, p % 3, 3);
+      void'(egress_queue[p][p % 3].pop_back());
+      queue_packet(p, (p + 3) % 4, p % 3, 2);
+      queue_packet(p, (p + 1) % 4, 3, 2, FREE);
+      queue_packet(p, p, (p + 2) % 3, 2);
+    end
+    settle("errors on every pipe");
+    check_counters();
 
     // Overflow of the descriptor share with one-cell packets
     stall_port(0, 3'b100);

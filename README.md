@@ -57,9 +57,9 @@ judges it):
   limits), repaired setup to -36.4 ps and hold with 6.8% of the cell area in
   HB cells, and routed globally without overflow, with an access point for
   every bank pin (`runs/trial_cts_grt.rst`).
-- Mutants: 21 of 30 caught over all modules (bar 85%) and 13 of 20 in
-  control logic (bar 70%); the survivors need better tests. Coverage has
-  not been measured yet.
+- Mutants: 25 of 30 caught over all modules (bar 85%, open) and 14 of 20
+  in control logic (bar 70%, met); five survivors need directed tests.
+  Coverage has not been measured yet.
 - RTL freeze has not been declared.
 
 ## Targets and results
