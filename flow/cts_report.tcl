@@ -57,7 +57,7 @@ foreach clock {clk_n clk_s clk_apb} {
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
     set latency [pin_latency $pin]
     if {$latency eq ""} continue
-    if {[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
       lappend macros [list [get_full_name $pin] $latency]
     } else {
       lappend registers $latency
@@ -102,25 +102,62 @@ foreach {scene side} {WC max WC min TC min BC min} {
 # Hold buffers by class
 # ======================================================================
 
-# A hold chain is classed by its worst path at FF: into a macro, from or
-# to a port, into a scan input, between clocks, or within one clock.
+# A hold chain is classed by where it ends and what drives it: into a
+# macro, from or to a port, into a scan input, from a register of the
+# other core clock, or otherwise within one clock. A path search for each
+# of some thousands of chains took over 20 minutes, so the class is read
+# from the netlist.
 proc is_hold_buffer {inst} {
   return [expr {[string match hold* [$inst getName]] || [string match HB* [[$inst getMaster] getName]]}]
 }
 
-proc hold_class {input} {
-  set paths [find_timing_paths -through $input -path_delay min -scenes BC -group_path_count 1]
-  if {[llength $paths] == 0} { return other }
-  set path  [lindex $paths 0]
-  set start [get_property $path startpoint]
-  set end   [get_property $path endpoint]
-  set end_db [sta::sta_to_db_pin $end]
-  if {$end_db ne "NULL" && [[[$end_db getInst] getMaster] isBlock]} { return macro }
-  if {[get_property $start is_port] || [get_property $end is_port]} { return io }
-  if {[get_property $end lib_pin_name] eq "SI"} { return scan }
-  set launch  [get_property $path startpoint_clock]
-  set capture [get_property $path endpoint_clock]
-  if {$launch ne "" && $capture ne "" && [get_name $launch] ne [get_name $capture]} { return crossing }
+proc clock_of_register {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {CLK clk}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} { return "" }
+    return [lsort [lmap clock [get_property $pin clocks] { get_name $clock }]]
+  }
+  return ""
+}
+
+proc hold_class {head} {
+  set net [rxb_input_net $head]
+  if {$net ne "NULL" && [llength [$net getBTerms]] > 0} { return io }
+  set driver [expr {$net eq "NULL" ? "NULL" : [rxb_net_driver $net]}]
+
+  # Follow the chain to its loads
+  set loads {}
+  set pending [list $head]
+  while {[llength $pending] > 0} {
+    set inst [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      if {[llength [[$output getNet] getBTerms]] > 0} { return io }
+      foreach load [[$output getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        if {[is_hold_buffer [$load getInst]]} {
+          lappend pending [$load getInst]
+        } else {
+          lappend loads $load
+        }
+      }
+    }
+  }
+  foreach load $loads {
+    if {[[[$load getInst] getMaster] isBlock]} { return macro }
+  }
+  foreach load $loads {
+    if {[[$load getMTerm] getName] eq "SI"} { return scan }
+  }
+  if {$driver ne "NULL" && [llength $loads] > 0} {
+    set launch  [clock_of_register $driver]
+    set capture [clock_of_register [[lindex $loads 0] getInst]]
+    if {$launch ne "" && $capture ne "" && $launch ne $capture} { return crossing }
+  }
   return other
 }
 
@@ -143,9 +180,12 @@ foreach inst [$block getInsts] {
   incr hold_count
   set hold_area [expr {$hold_area + $area}]
 
-  set driver [rxb_net_driver [rxb_input_net $inst]]
-  if {$driver ne "NULL" && [is_hold_buffer $driver]} continue
-  set class [hold_class [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]]
+  set input [rxb_input_net $inst]
+  if {$input ne "NULL"} {
+    set driver [rxb_net_driver $input]
+    if {$driver ne "NULL" && [is_hold_buffer $driver]} continue
+  }
+  set class [hold_class $inst]
   dict incr classes $class
 }
 
