@@ -6,9 +6,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
 # The stock loader would read the final SDC, driving cells included, so
-# the design is read here by hand.
-set corner $::env(RXB_VIEW_CORNER)
-set views  $::env(RXB_VIEWS)
+# the design is read here by hand. The Liberty reader unsets its own
+# variable named corner, hence view_corner.
+set view_corner $::env(RXB_VIEW_CORNER)
+set views       $::env(RXB_VIEWS)
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
@@ -20,8 +21,9 @@ set_propagated_clock [all_clocks]
 # latency.
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -scene $corner -library_name rxb_$corner -cell_name rxb $views/rxb_$corner.lib
+write_timing_model -scene $view_corner -library_name rxb_$view_corner -cell_name rxb \
+  $views/rxb_$view_corner.lib
 
-if {$corner eq "WC"} {
+if {$view_corner eq "WC"} {
   write_abstract_lef -bloat_occupied_layers $views/rxb.lef
 }

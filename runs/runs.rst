@@ -25,6 +25,7 @@ placement_3 place        -68.0     -4.7      not run    0.177     --    10,925.0
 trial c5    cts repair   -36.4     -29.4     -103.0     --        --    --             as placement_1
 trial c6    cts, hold    see rec.  see rec.  repaired   --        --    12,777.5       as placement_1
 trial g1    global route -333.1    -331.9    -55.9      0         --    12,777.5       as placement_1
+trial r1    route pass 0 not run   not run   not run    0         35654 12,777.5       as placement_1, stopped
 =========== ============ ========= ========= ========== ========= ===== ============== ========================
 
 2 Records

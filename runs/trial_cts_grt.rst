@@ -3,9 +3,9 @@
 .. Clock tree and global route on the trial placement
 .. ----------------------------------------------------------------------
 
-===================================================
-Runs c1 to c6 and g1: clock tree and global route
-===================================================
+================================================
+Runs c1 to c6, g1 and r1: clock tree and routing
+================================================
 
 1 What ran
 ==========
@@ -58,10 +58,27 @@ upright banks' M4 pins are reachable; no detailed route has run yet.
 Setup with global-route parasitics read -333.1 ps at SS, since the repair
 at global route was left out to save run time.
 
-4 Next
-======
+4 Detailed route attempt
+========================
+
+A detailed route (r1) was started on the g1 database with the setup gate
+lowered to -400 ps, only to find pin-access and rule problems. Its own pin
+access pass again found an access point for every pin (``#macroNoAp = 0``).
+The first pass took 51 minutes and left 35,654 markers, most on M2 (10,056
+end-of-line keep-out, 2,745 shorts). The run was stopped 6 minutes into the
+second pass, which was heading for about an hour with 31 GB in use, so no
+routed database exists. Excerpts are in ``trial_route_excerpts.txt``.
+
+5 Next
+=======
 
 The tree must be rebuilt on the present placement, with the register tree's
 insertion brought under 350 ps (a stronger trunk on M5 and fewer levels)
 before the skew can be judged, and setup repair must reach about -50 ps
 before a detailed route is worth its 60 to 90 minutes.
+
+The later c6 report, with the tree's own latency script, gave insertion of
+437 and 440 ps, skew of 106 and 78 ps, medians 18.8 ps apart, and the bank
+clock pins of clk_n at 415 to 455 ps, later than the register median of
+373.5 ps. Raising M2's routing adjustment, moving each clock mux beside its
+pin and a stronger bank clock buffer are the next changes to try.
