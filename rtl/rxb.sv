@@ -129,6 +129,8 @@ module rxb #(
   logic rst_north;
   logic rst_south;
   logic rst_register;
+  logic rst_north_next;
+  logic rst_south_next;
 
   rxb_clock_mux u_clock_mux_n (
     .clk_functional (clk_n),
@@ -155,29 +157,34 @@ module rxb #(
     .clk       (clk_north),
     .rst_n     (rst_north_n),
     .scan_mode (scan_mode),
-    .rst       (rst_north)
+    .rst       (rst_north),
+    .rst_next  (rst_north_next)
   );
 
   rxb_reset_sync u_reset_sync_south (
     .clk       (clk_south),
     .rst_n     (rst_south_n),
     .scan_mode (scan_mode),
-    .rst       (rst_south)
+    .rst       (rst_south),
+    .rst_next  (rst_south_next)
   );
 
   rxb_reset_sync u_reset_sync_apb (
     .clk       (clk_register),
     .rst_n     (rst_apb_n),
     .scan_mode (scan_mode),
-    .rst       (rst_register)
+    .rst       (rst_register),
+    .rst_next  ()
   );
 
   // Pipe and output p share one clock and one reset
   logic [PIPES-1:0] pipe_clk;
   logic [PIPES-1:0] pipe_rst;
+  logic [PIPES-1:0] pipe_rst_next;
 
-  assign pipe_clk = {clk_south, clk_south, clk_north, clk_north};
-  assign pipe_rst = {rst_south, rst_south, rst_north, rst_north};
+  assign pipe_clk      = {clk_south, clk_south, clk_north, clk_north};
+  assign pipe_rst      = {rst_south, rst_south, rst_north, rst_north};
+  assign pipe_rst_next = {rst_south_next, rst_south_next, rst_north_next, rst_north_next};
 
   // ====================================================================
   // Pipes
@@ -433,6 +440,7 @@ module rxb #(
   ) u_allocator (
     .clk          (pipe_clk),
     .rst          (pipe_rst),
+    .rst_next     (pipe_rst_next),
     .output_live  (output_live),
     .credit_ready (credit_ready),
     .pf_valid     (pf_valid),

@@ -11,6 +11,8 @@ module rxb_allocator
   // Index p is pipe p and output p, which share a clock and a reset
   input  logic [PIPES-1:0]          clk,
   input  logic [PIPES-1:0]          rst,
+  // Each reset one cycle ahead, registered here on every clock
+  input  logic [PIPES-1:0]          rst_next,
   input  logic [PIPES-1:0]          output_live,
   input  logic [CHANNELS-1:0]       credit_ready [PIPES],
 
@@ -46,6 +48,28 @@ module rxb_allocator
   // Input side
   logic [CHANNELS-1:0]    pop_reg        [PIPES];
   logic [CHANNELS-1:0]    discard        [PIPES];
+
+  // ====================================================================
+  // Resets of the other pipes
+  // ====================================================================
+
+  // Each pipe keeps its own copy of every reset, taken from the
+  // synchroniser's stage one cycle ahead, so that the copy equals rst in
+  // every cycle. An output reads its sources' resets, and an input its
+  // outputs' resets, from the copy on its own clock; one register a
+  // domain would otherwise fan out across the block. seen_rst[k][j] is
+  // reset j as seen on clock k.
+  logic [PIPES-1:0]       seen_rst       [PIPES];
+
+  for (genvar k = 0; k < PIPES; k++) begin : g_reset_copy
+    logic [PIPES-1:0] copy_reg;
+
+    always_ff @(posedge clk[k]) begin
+      copy_reg <= rst_next;
+    end
+
+    assign seen_rst[k] = copy_reg;
+  end
 
   // ====================================================================
   // Effective heads
@@ -140,7 +164,7 @@ module rxb_allocator
 
           ready_now       = pf_valid[p][c][0] && (owner_started[q][c] || (pf_cell[p][c][0].start && (pf_cell[p][c][0].dest == 2'(q))));
           ready_after_pop = pf_valid[p][c][1] && (owner_started[q][c] || (pf_cell[p][c][1].start && (pf_cell[p][c][1].dest == 2'(q))));
-          edge_ready[q][c][p] = engaged[q][c][p] && can_send[q][c] && !rst[p] && (pop_reg[p][c] ? ready_after_pop : ready_now);
+          edge_ready[q][c][p] = engaged[q][c][p] && can_send[q][c] && !seen_rst[q][p] && (pop_reg[p][c] ? ready_after_pop : ready_now);
           if (edge_ready[q][c][p]) begin
             wanted[q][c] = 1'b1;
           end
@@ -253,7 +277,7 @@ module rxb_allocator
         logic [PIPES-1:0] masked;
 
         for (int p = 0; p < PIPES; p++) begin
-          request[p] = startable[p][c][q] && !bound[p][c] && !rst[p];
+          request[p] = startable[p][c][q] && !bound[p][c] && !seen_rst[q][p];
         end
 
         // Round robin, starting after the last winner
@@ -287,7 +311,7 @@ module rxb_allocator
         source_last[q][c]   = 1'b0;
         for (int p = 0; p < PIPES; p++) begin
           if (owner_source[q][c][p]) begin
-            source_reset[q][c]  = source_reset[q][c] | rst[p];
+            source_reset[q][c]  = source_reset[q][c] | seen_rst[q][p];
             source_usable[q][c] = source_usable[q][c] | head_usable[p][c];
             source_fits[q][c]   = source_fits[q][c] | startable[p][c][q];
             source_last[q][c]   = source_last[q][c] | head_last[p][c];
@@ -381,7 +405,7 @@ module rxb_allocator
       assign finish_still = (source_reset[q][c] && !started_reg && !closing_reg)
                             || (held_reg && (next_reg || (source_usable[q][c] && !source_fits[q][c])));
 
-      assign next_reset    = |(next_source_reg & rst);
+      assign next_reset    = |(next_source_reg & seen_rst[q]);
       assign promote_moved = next_reg && !next_reset && finish_moved;
       assign promote_still = next_reg && !next_reset && (finish_still || !open_reg);
 
@@ -542,7 +566,7 @@ module rxb_allocator
       always_comb begin
         cut_by_output = 1'b0;
         for (int q = 0; q < PIPES; q++) begin
-          if (rst[q] && owner_valid[q][c] && owner_started[q][c] && owner_source[q][c][p]) begin
+          if (seen_rst[p][q] && owner_valid[q][c] && owner_started[q][c] && owner_source[q][c][p]) begin
             cut_by_output = 1'b1;
           end
         end

@@ -123,7 +123,6 @@ module rxb_cell_buffer
   logic [CHANNELS-1:0]                  read_request;
   logic [CHANNELS-1:0]                  read_issue;
   logic [CHANNELS-1:0]                  head_written;
-  logic [CHANNELS-1:0][1:0]             push_count;
   logic [CHANNELS-1:0]                  open_to_queue;
   logic [CHANNELS-1:0]                  single_to_queue;
   descriptor_t [CHANNELS-1:0]           open_word;
@@ -557,7 +556,6 @@ module rxb_cell_buffer
     assign single_word[c].length  = '0;
     assign single_word[c].head    = tail[c];
 
-    assign push_count[c]        = 2'(open_to_queue[c]) + 2'(single_to_queue[c]);
     // Descriptors of one channel leave the queue in order, so the memory
     // address is taken when a descriptor is written, not when it is queued
     always_ff @(posedge clk) begin
@@ -595,8 +593,6 @@ module rxb_cell_buffer
     logic [DESC_BITS:0]      queued_up;
     logic [DESC_BITS:0]      queued_up_two;
     logic [DESC_BITS:0]      queued_down;
-    logic [DESC_BITS:0]      queued_hold;
-    logic [DESC_BITS:0]      queued_raise;
     logic [DESC_BITS:0]      ready_up;
     logic [DESC_BITS:0]      ready_down;
     logic [DESC_BITS:0]      free_desc_gain;
@@ -609,8 +605,20 @@ module rxb_cell_buffer
     assign queued_up       = queued[c] + 1'b1;
     assign queued_up_two   = queued[c] + (DESC_BITS+1)'(2);
     assign queued_down     = queued[c] - 1'b1;
-    assign queued_hold     = push_count[c][1] ? queued_up : queued[c];
-    assign queued_raise    = push_count[c][1] ? queued_up_two : queued_up;
+    // The queued count is formed for both outcomes of the refill choice,
+    // which picks one at the end
+    logic [DESC_BITS:0]      queued_after   [2];
+
+    for (genvar s = 0; s < 2; s++) begin : g_queued
+      logic [1:0]         pushes;
+      logic [DESC_BITS:0] queued_hold;
+      logic [DESC_BITS:0] queued_raise;
+
+      assign pushes          = 2'(g_outcome[s].queue_open) + 2'(g_outcome[s].queue_single);
+      assign queued_hold     = pushes[1] ? queued_up : queued[c];
+      assign queued_raise    = pushes[1] ? queued_up_two : queued_up;
+      assign queued_after[s] = (DESC_BITS+1)'(step(queued_hold, queued_raise, queued_down, pushes != '0, next_busy[c]));
+    end
     assign ready_up        = ready[c] + 1'b1;
     assign ready_down      = ready[c] - 1'b1;
     assign free_desc_gain  = free_desc_count[c] + (DESC_BITS+1)'(desc_release[c]);
@@ -657,7 +665,7 @@ module rxb_cell_buffer
         pending_one[c]     <= 1'(step(pending_one[c], !pending_any[c], pending_two, staged[c], refill_cell[c]));
         free_slot_count[c] <= free_accept + (SLOT_BITS+1)'(pop_slot[c]);
         ready[c]           <= (DESC_BITS+1)'(step(ready[c], ready_up, ready_down, head_written[c], read_issue[c]));
-        queued[c]          <= (DESC_BITS+1)'(step(queued_hold, queued_raise, queued_down, push_count[c] != '0, next_busy[c]));
+        queued[c]          <= select[c] ? queued_after[1] : queued_after[0];
         desc_release[c]    <= 3'(release_open) + 3'(single && !single_to_queue[c]) + 3'(bypass[c] && last) + 3'(read_issue[c]);
         free_desc_count[c] <= ({(DESC_BITS+1){accept && start}} & free_desc_start) | ({(DESC_BITS+1){!(accept && start)}} & free_desc_gain);
         next_busy[c]       <= read_issue[c];

@@ -42,13 +42,23 @@ module rxb_descriptor_queue
   // Pointers
   // ====================================================================
 
+  // The count after the pop is formed for each number of pushes, which
+  // the late push flags pick
+  logic [INDEX_BITS:0]               count_none;
+  logic [INDEX_BITS:0]               count_one;
+  logic [INDEX_BITS:0]               count_two;
+
+  assign count_none = count - (INDEX_BITS+1)'(pop);
+  assign count_one  = count_none + 1'b1;
+  assign count_two  = count_none + (INDEX_BITS+1)'(2);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       head  <= '0;
       count <= '0;
     end else begin
       head  <= head + INDEX_BITS'(pop);
-      count <= count + (INDEX_BITS+1)'(push_first) + (INDEX_BITS+1)'(push_second) - (INDEX_BITS+1)'(pop);
+      count <= push_second ? count_two : (push_first ? count_one : count_none);
     end
   end
 

@@ -7,7 +7,9 @@ module rxb_reset_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_mode,
-  output logic rst
+  output logic rst,
+  // The reset one cycle ahead, for logic that keeps its own copy
+  output logic rst_next
 );
 
   logic       async_reset_n;
@@ -31,6 +33,7 @@ module rxb_reset_sync (
     retime <= {retime[0], capture[1]};
   end
 
-  assign rst = retime[1] & ~scan_mode;
+  assign rst      = retime[1] & ~scan_mode;
+  assign rst_next = retime[0] & ~scan_mode;
 
 endmodule
