@@ -259,8 +259,10 @@ report:
 	  RUN_LOG_NAME_STEM=$(STAGE)_report run \
 	  RUN_SCRIPT=$(CURDIR)/flow/cts_report.tcl > $(BACKEND)/$(STAGE)_report.log 2>&1
 
+# Every stage from the committed files, the project's own checks on the
+# final database, and sign-off in both modes at every corner
 signoff:
-	@echo "$@: this stage is not in the flow yet" >&2; exit 1
+	bash scripts/signoff.sh
 
 # ======================================================================
 # Checks

@@ -401,8 +401,12 @@ both reach the domain on its own clock edges, as timed paths. Every register
 of the domain uses only that registered reset (synchronous, active high,
 ``rst`` inside the units). Where a core domain needs the other core domain's
 reset, for example to close a packet whose source has entered reset, it
-uses the same registered signal. Because ``clk_n`` and ``clk_s`` are
-synchronous, that is an ordinary timed path and not a crossing.
+reads a copy of that reset on its own clock. The allocator keeps one such
+copy of each domain's reset for every pipe, loaded from the synchroniser's
+third flip-flop, so the copy equals the domain's reset in every cycle and
+the domain's last flip-flop does not drive logic across the block. Because
+``clk_n`` and ``clk_s`` are synchronous, these are ordinary timed paths and
+not crossings.
 
 A core reset also resets the egress and ingress pipes on its side and
 lasts at least 16 cycles, so no credit pulse is still on its way when it

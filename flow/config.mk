@@ -113,9 +113,13 @@ export PRE_CTS_TCL             = $(RXB_FLOW)/cts_pre.tcl
 export POST_CTS_TCL            = $(RXB_FLOW)/cts_post.tcl
 
 # The tree is estimated on M5 (19 ohm/um) rather than the platform's
-# 51 ohm/um, and built from one strong buffer.
+# 51 ohm/um, and built from one strong buffer. In LVT the trial tree
+# reached 437 ps of insertion against 350, so the buffers are SLVT. Each
+# bank's own clock buffer is a size larger, since the banks were clocked
+# 40 to 80 ps after the registers' median.
 export RXB_CLOCK_LAYER         = M5
-export CTS_BUF_LIST            = BUFx12f_ASAP7_75t_L
+export CTS_BUF_LIST            = BUFx12f_ASAP7_75t_SL
+export RXB_MACRO_CLOCK_BUF     = BUFx16f_ASAP7_75t_SL
 
 # Repair fixes the worst paths of every group and 5% of the other
 # violating endpoints. At a quarter, setup repair after the tree had not
@@ -137,7 +141,10 @@ export POST_GLOBAL_ROUTE_TCL   = $(RXB_FLOW)/route_post_grt.tcl
 
 # Capacity kept free for the detailed router, by layer. The placer has
 # read the platform's 0.25 already; these apply to global routing alone.
-export RXB_LAYER_ADJUSTMENT    = M2 0.35 M3 0.25 M4 0.20 M5 0.10 M6 0.10 M7 0.10
+# M2 carries the cells' pin access, and at 0.35 the trial's first detailed
+# pass left 10,056 end-of-line and 2,745 short markers there, so M2 keeps
+# half its capacity free.
+export RXB_LAYER_ADJUSTMENT    = M2 0.50 M3 0.30 M4 0.20 M5 0.10 M6 0.10 M7 0.10
 
 # ======================================================================
 # Finishing

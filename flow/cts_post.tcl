@@ -17,7 +17,7 @@ source $::env(RXB_FLOW)/cts_repair.tcl
 # buffer beside the macro, fed from two levels up, still slowed the
 # registers on its branch by 40 ps.
 set block [ord::get_db_block]
-set clock_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+set clock_master [[ord::get_db] findMaster $::env(RXB_MACRO_CLOCK_BUF)]
 set count 0
 foreach record $::rxb_macro_clocks {
   lassign $record inst_name pin_name root_name
