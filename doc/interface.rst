@@ -317,6 +317,9 @@ Start cell with pass 3                 The whole packet is dropped, up to its
                                        end cell. Counted once as ILLEGAL.
 Cell with no free slot or descriptor   Dropped; counted as OVERFLOW.
 entry in its channel
+Start cell with no room, on a channel  The open packet is closed as cut
+whose packet is open                   (counted as CUT), then the start cell
+                                       is dropped and counted as OVERFLOW.
 ====================================== =========================================
 
 10 Register file
@@ -330,8 +333,9 @@ one wait state: ``apb_pready`` rises in the second cycle of the access phase
 at the earliest. A legal write to a configuration register waits further,
 until both core domains have seen the write's update flag rise and fall,
 which takes about seven ``clk_apb`` cycles and never more than 16. A read of
-an event counter or a probe sample right after the register file leaves
-reset waits until the first copy from the core domains has arrived. While
+an event counter right after the register file leaves reset waits until the
+first copy from the core domains has arrived. A probe sample read before the
+probe's first sample returns zero with bit 31 clear. While
 the register file is in reset no transfer completes (section 8). Writes honour ``apb_pstrb`` byte by byte, and the resulting
 word is then checked. ``apb_pslverr`` is set, and nothing changes, for a
 write of an illegal value, a write to a read-only register and any access to
@@ -440,6 +444,7 @@ A refill of a slot that is still staged         The cell is served from the
                                                 staging buffer; order and data
                                                 are unchanged.
 A start cell inside an open packet              Section 9, CUT.
+A start cell with no room inside an open packet Section 9, CUT and OVERFLOW.
 A cell without an open packet                   Section 9, ORPHAN.
 A start cell with pass 3                        Section 9, ILLEGAL.
 A write of an out-of-range configuration value  ``apb_pslverr``; no change.

@@ -369,7 +369,9 @@ package rxb_ref;
         return;
       end
 
+      // A start cell cuts the open packet even when it finds no room
       if (!credited) begin
+        if (item.start && open_packet[pipe][channel] != null) cut_open_packet(pipe, channel);
         count(pipe, OVERFLOW);
         return;
       end

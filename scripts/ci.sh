@@ -34,7 +34,7 @@ step() {
 # ======================================================================
 
 LOG=build/ci/function.log
-step function bash -c "signoff run signoff/rxb.toml --only lock,design,bench,mutants --out build/signoff/ci_function -j 8 | tee $LOG.raw; grep -q '^SIGNOFF PARTIAL' $LOG.raw"
+step function bash -c "signoff run signoff/rxb.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j 8 | tee $LOG.raw; grep -q '^SIGNOFF PARTIAL' $LOG.raw"
 
 # ======================================================================
 # Flow through global placement, with its own checks

@@ -260,6 +260,13 @@ module rxb_tb;
   longint credit_probe_cycle [4];
   longint credit_probe_seen  [4];
 
+  // Round-robin record per delivery port and channel. The source pipe
+  // is read from bits 123:120 of each start cell, where cell_data puts it.
+  bit rotation_on   [4][3];
+  int rotation_seen [4][3];
+  int rotation_last [4][3];
+  int rotation_left [4][4][3];
+
   // ====================================================================
   // Reporting
   // ====================================================================
@@ -383,6 +390,29 @@ module rxb_tb;
     queue_packet(pipe, destination, channel, pick(gen_min_len[pipe], gen_max_len[pipe]));
   endfunction
 
+  // With every source backlogged, a new packet goes to the first source
+  // after the last winner that still has packets waiting. The first two
+  // packets are not checked, because the pointer that earlier traffic left
+  // is not visible at the pins.
+  function automatic void check_rotation(int q, int channel, int source);
+    int expected;
+    rotation_seen[q][channel]++;
+    if (rotation_seen[q][channel] > 2) begin
+      expected = -1;
+      for (int k = 1; k < 4 && expected < 0; k++) begin
+        if (rotation_left[(rotation_last[q][channel] + k) % 4][q][channel] > 0) begin
+          expected = (rotation_last[q][channel] + k) % 4;
+        end
+      end
+      if (expected >= 0 && source != expected) begin
+        fail($sformatf("out%0d granted in%0d on channel %0d after in%0d, expected in%0d by round robin",
+                       q, source, channel, rotation_last[q][channel], expected));
+      end
+    end
+    rotation_left[source][q][channel]--;
+    rotation_last[q][channel] = source;
+  endfunction
+
   function automatic void check_output(int q);
     cell_t  item;
     string  fault;
@@ -442,6 +472,7 @@ module rxb_tb;
     if (trace) $display("%0d out%0d %s", cycle, q, cell_text(item));
     fault = ref_model.deliver(q, item, cycle);
     if (fault != "") fail(fault);
+    else if (item.start && rotation_on[q][channel]) check_rotation(q, channel, item.data[123:120]);
 
     port_cells[q]++;
     if (channel < 3) channel_cells[q][channel]++;
@@ -1046,7 +1077,43 @@ module rxb_tb;
     end
     generators_off();
     settle("contention", 6000);
+
+    // Round robin under backlog
+    for (int round = 0; round < 4; round++) rotation_round(round);
     check_counters();
+  endtask
+
+  // One port per channel: a packet from one source stalls on an empty
+  // counter, every source queues packets behind it, then credits return
+  task automatic rotation_round(int round);
+    int target [3];
+    for (int c = 0; c < 3; c++) begin
+      target[c] = (round + c) % 4;
+      stall_port(target[c], 1 << c);
+      rotation_on[target[c]][c]   = 1;
+      rotation_seen[target[c]][c] = 0;
+      rotation_last[target[c]][c] = -1;
+      for (int p = 0; p < 4; p++) rotation_left[p][target[c]][c] = 0;
+      queue_packet((round + 2 * c + 1) % 4, target[c], c, 20);
+      rotation_left[(round + 2 * c + 1) % 4][target[c]][c] = 1;
+    end
+    wait_cycles(40);
+    wait_still(30, 1000, "round robin stall");
+
+    for (int c = 0; c < 3; c++) begin
+      for (int p = 0; p < 4; p++) begin
+        for (int k = 0; k < 3; k++) begin
+          queue_packet(p, target[c], c, pick(4, 8));
+          rotation_left[p][target[c]][c]++;
+        end
+      end
+    end
+    wait_cycles(60);
+    wait_still(30, 1000, "round robin backlog");
+
+    for (int c = 0; c < 3; c++) stall_port(target[c], 0);
+    settle("round robin");
+    for (int c = 0; c < 3; c++) rotation_on[target[c]][c] = 0;
   endtask
 
   // Channel 2 and channel 1 drain past a channel 0 packet stalled for credits
@@ -1536,6 +1603,37 @@ module rxb_tb;
     stall_port(0, 0);
     settle("descriptor overflow");
 
+    // Full descriptor share on every pipe and channel
+    for (int q = 0; q < 4; q++) stall_port(q, 3'b111);
+    for (int p = 0; p < 4; p++) begin
+      for (int c = 0; c < 3; c++) begin
+        queue_packet(p, PERMUTATION[p], c, 20);
+        for (int k = 0; k < 30; k++) queue_packet(p, PERMUTATION[p], c, 1 + (3 * k + p + c) % 4);
+      end
+    end
+    wait_cycles(100);
+    wait_still(30, 1500, "every share full");
+    for (int p = 0; p < 4; p++) begin
+      for (int c = 0; c < 3; c++) begin
+        send_t overflow_cell;
+        if (egress_credit[p][c] != 0) begin
+          fail($sformatf("in%0d holds %0d credits on channel %0d with its share full", p,
+                         egress_credit[p][c], c));
+        end
+        queue_packet(p, PERMUTATION[p], c, 1, UNCREDITED);
+        overflow_cell = egress_queue[p][c][egress_queue[p][c].size() - 1];
+        void'(egress_queue[p][c].pop_back());
+        egress_queue[p][c].push_front(overflow_cell);
+      end
+    end
+    for (int k = 0; k < 3; k++) begin
+      for (int p = 0; p < 4; p++) overflow_go[p] = 1;
+      wait_cycles(8);
+    end
+    for (int q = 0; q < 4; q++) stall_port(q, 0);
+    settle("every share full");
+    check_counters();
+
     // Overflow of the slot region inside a long packet
     stall_port(2, 3'b001);
     queue_packet(1, 2, 0, 400);
@@ -1555,6 +1653,51 @@ module rxb_tb;
     wait_cycles(30);
     stall_port(2, 0);
     settle("slot overflow");
+
+    // A start cell without room still cuts the open packet, whose later
+    // cells then arrive as orphans
+    stall_port(2, 3'b001);
+    queue_packet(1, 2, 0, 260);
+    wait_cycles(100);
+    wait_still(30, 1500, "start cell overflow");
+    if (egress_credit[1][0] != 0) begin
+      fail($sformatf("in1 holds %0d credits on channel 0 with its region full", egress_credit[1][0]));
+    end
+    begin
+      send_t overflow_cell;
+      overflow_cell            = egress_queue[1][0][0];
+      overflow_cell.kind       = UNCREDITED;
+      overflow_cell.item.start = 1'b1;
+      overflow_cell.item.dest  = 2'd3;
+      overflow_cell.item.data[15:0] = 16'hEEEF;
+      egress_queue[1][0].push_front(overflow_cell);
+    end
+    overflow_go[1] = 1;
+    wait_cycles(30);
+    stall_port(2, 0);
+    settle("start cell overflow");
+    check_counters();
+
+    // Cuts behind a stalled packet
+    for (int q = 0; q < 4; q++) stall_port(q, 3'b111);
+    for (int p = 0; p < 4; p++) begin
+      for (int c = 0; c < 3; c++) begin
+        queue_packet(p, PERMUTATION[p], c, 40);
+        queue_packet(p, PERMUTATION[p], c, 4);
+        void'(egress_queue[p][c].pop_back());
+        queue_packet(p, PERMUTATION[p], c, 1);
+        queue_packet(p, PERMUTATION[p], c, 4);
+        void'(egress_queue[p][c].pop_back());
+        queue_packet(p, PERMUTATION[p], c, 4);
+        void'(egress_queue[p][c].pop_back());
+        queue_packet(p, PERMUTATION[p], c, 1);
+        queue_packet(p, PERMUTATION[p], c, 5);
+      end
+    end
+    wait_cycles(60);
+    wait_still(30, 1500, "cuts behind a stalled packet");
+    for (int q = 0; q < 4; q++) stall_port(q, 0);
+    settle("cuts behind a stalled packet");
     check_counters();
   endtask
 
@@ -1633,6 +1776,31 @@ module rxb_tb;
     settle("core reset", 3000);
   endtask
 
+  // Long packets cut by a reset of their delivery ports are discarded at
+  // their sources, while other sources send to the same ports and channels
+  task automatic discard_step(int domain);
+    int near;
+    int far;
+    near = domain == 0 ? 0 : 2;
+    far  = domain == 0 ? 2 : 0;
+    for (int q = near; q < near + 2; q++) stall_port(q, 3'b111);
+    for (int p = far; p < far + 2; p++) begin
+      for (int c = 0; c < 3; c++) queue_packet(p, near + (p + c) % 2, c, 110);
+    end
+    wait_cycles(60);
+    wait_still(30, 1500, "packets stalled before the reset");
+
+    @(cycle_done);
+    core_reset_assert(domain);
+    wait_cycles(20);
+    core_reset_release(domain);
+    for (int q = near; q < near + 2; q++) stall_port(q, 0);
+    for (int p = far; p < far + 2; p++) begin
+      for (int c = 0; c < 3; c++) queue_packet(p ^ 1, near + (p + c) % 2, c, 6);
+    end
+    settle("discard at the sources", 3000);
+  endtask
+
   task automatic test_reset_core();
     cycle_limit = 16000;
     set_ingress(0, 9, 0);
@@ -1640,6 +1808,8 @@ module rxb_tb;
     release_cores();
     reset_core_step(0);
     reset_core_step(1);
+    discard_step(0);
+    discard_step(1);
     check_counters();
   endtask
 
@@ -1755,6 +1925,36 @@ module rxb_tb;
     generators_off();
     settle("mixed configuration");
     check_counters();
+
+    // A probe enabled by a write that waits out the reset samples once
+    // the first status copy has arrived
+    @(negedge clk_apb);
+    rst_apb_n <= 1'b0;
+    apb_idle(3);
+    ref_model.reset_registers();
+    fork
+      begin
+        apb_transfer(1, 12'(ADDR_PROBES + 16 * 5), 32'h0003_0003, 4'b1111, data, error);
+      end
+      begin
+        apb_idle(5);
+        rst_apb_n <= 1'b1;
+      end
+    join
+    if (error !== ref_model.write(12'(ADDR_PROBES + 16 * 5), 32'h0003_0003, 4'b1111)) begin
+      fail($sformatf("the probe write that waited out the reset returned PSLVERR %0b", error));
+    end
+    apb_idle(20);
+    apb_read(12'(ADDR_PROBES + 16 * 5 + 8), data);
+    if (data !== 32'h8000_0000) begin
+      fail($sformatf("probe 5 enabled in reset sampled %08h, expected 80000000", data));
+    end
+    ref_model.irq_status = 1 << 5;
+    apb_check(ADDR_IRQ_STATUS, "probe 5 enabled in reset");
+    apb_write(12'(ADDR_PROBES + 16 * 5), 32'h0);
+    apb_write(ADDR_IRQ_STATUS, 32'hFFF);
+    apb_check(ADDR_IRQ_STATUS, "after clearing probe 5");
+    check_counters();
   endtask
 
   // Cell order with one-cycle credit stalls
@@ -1821,6 +2021,7 @@ module rxb_tb;
       port_cells[p]         = 0;
       credit_probe_cycle[p] = -1;
       credit_probe_seen[p]  = -1;
+      for (int c = 0; c < 3; c++) rotation_on[p][c] = 0;
       sends[p]              = 0;
       captured_valid[p]     = 0;
       inject_valid[p]       = 0;
