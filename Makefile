@@ -150,6 +150,10 @@ cts: $(PLACED)
 # leave out the repair there with SKIP_INCREMENTAL_REPAIR=1.
 ROUTE_WNS_LIMIT ?= -50
 
+# The detailed router runs alone and scales with threads, so it takes
+# more than the other stages. Its count is pinned in the stage's hash.
+ROUTE_CORES    ?= 12
+
 grt: cts
 	@$(call inputs_hash,$(STAMPS)/cts $(ROUTE_INPUTS)); \
 	if $(call stamp_current,$(RESULTS)/5_1_grt.odb,grt); then \
@@ -163,7 +167,7 @@ grt: cts
 	fi
 
 route: grt
-	@$(call inputs_hash,$(STAMPS)/grt $(ROUTE_INPUTS)); \
+	@$(call inputs_hash,$(STAMPS)/grt $(ROUTE_INPUTS) <(echo $(ROUTE_CORES))); \
 	if $(call stamp_current,$(RESULTS)/5_route.odb,route); then \
 	  echo "route: up to date"; \
 	else \
@@ -173,7 +177,8 @@ route: grt
 	    exit 1; \
 	  fi; \
 	  rm -f $(STAMPS)/route $(STAMPS)/final $(STAMPS)/views; \
-	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc; \
+	  $(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route; \
+	  $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc; \
 	  $(call stamp_write,route); \
 	fi
 

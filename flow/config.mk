@@ -142,9 +142,10 @@ export POST_GLOBAL_ROUTE_TCL   = $(RXB_FLOW)/route_post_grt.tcl
 # Capacity kept free for the detailed router, by layer. The placer has
 # read the platform's 0.25 already; these apply to global routing alone.
 # M2 carries the cells' pin access, and at 0.35 the trial's first detailed
-# pass left 10,056 end-of-line and 2,745 short markers there, so M2 keeps
-# half its capacity free.
-export RXB_LAYER_ADJUSTMENT    = M2 0.50 M3 0.30 M4 0.20 M5 0.10 M6 0.10 M7 0.10
+# pass left 10,056 end-of-line and 2,745 short markers there. At 0.50 the
+# global route of placement_4 still had 11 overflowing cells beside the
+# east banks' pin edges after 20 extra iterations, so M2 keeps 0.45.
+export RXB_LAYER_ADJUSTMENT    = M2 0.45 M3 0.30 M4 0.20 M5 0.10 M6 0.10 M7 0.10
 
 # ======================================================================
 # Finishing
