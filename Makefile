@@ -44,7 +44,10 @@ FLOOR_INPUTS   = flow/floorplan_size.tcl flow/floorplan.tcl flow/pins.tcl \
                  flow/floorplan_post.tcl flow/floorplan_report.tcl flow/pdn.tcl $(wildcard flow/scan_replace.tcl)
 PLACE_INPUTS   = flow/place_skip_io_post.tcl flow/place_report.tcl \
                  $(wildcard flow/scan_stitch.tcl)
-CTS_INPUTS     = flow/config.mk flow/rxb_flow.sdc constraints/rxb_func.sdc \
+# The clock tree hashes config.mk up to the routing settings, which it
+# does not read.
+CTS_CONFIG     = <(sed '/^\# Settings below this line are read by routing/,$$d' flow/config.mk)
+CTS_INPUTS     = $(CTS_CONFIG) flow/rxb_flow.sdc constraints/rxb_func.sdc \
                  flow/cts_pre.tcl flow/cts_post.tcl flow/cts_repair.tcl
 ROUTE_INPUTS   = flow/config.mk flow/route_pre_grt.tcl flow/route_post_grt.tcl
 FINAL_INPUTS   = flow/config.mk flow/final_pre.tcl flow/final_post.tcl

@@ -664,3 +664,14 @@ At depth 3 it gave 74,339 standard cells (section 8.1), so by that rule
 depth 2 comes nearest. Throughput must hold at every depth in the range,
 including depth 2, where the refill decision uses the same cycle's pop
 (section 2.6).
+
+11 RTL freeze
+=============
+
+The RTL is frozen at commit 9da6bed. Its outline, set by 53% utilisation in
+run placement_4, is a die of 413.424 x 108.000 um and a core of
+409.104 x 103.680 um, with 72,509 placed standard cells. At that commit the
+bench reaches 100% of the RTL's lines and branches, and the mutant draws
+of sign-off are caught (30 of 30 over all modules, 18 of 20 in control
+logic). A later change to ``rtl/`` needs a reason from a report, a review
+or a failing test, given in its commit message.

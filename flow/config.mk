@@ -132,6 +132,9 @@ export TNS_END_PERCENT         = 5
 # after 1,024 in 34 minutes.
 export RXB_SETUP_ITERATIONS    = 800
 
+# Settings below this line are read by routing and finishing alone, and
+# the clock tree stage leaves them out of its input hash.
+
 # ======================================================================
 # Global and detailed route
 # ======================================================================
@@ -142,10 +145,20 @@ export POST_GLOBAL_ROUTE_TCL   = $(RXB_FLOW)/route_post_grt.tcl
 # Capacity kept free for the detailed router, by layer. The placer has
 # read the platform's 0.25 already; these apply to global routing alone.
 # M2 carries the cells' pin access, and at 0.35 the trial's first detailed
-# pass left 10,056 end-of-line and 2,745 short markers there. At 0.50 the
-# global route of placement_4 still had 11 overflowing cells beside the
-# east banks' pin edges after 20 extra iterations, so M2 keeps 0.45.
-export RXB_LAYER_ADJUSTMENT    = M2 0.45 M3 0.30 M4 0.20 M5 0.10 M6 0.10 M7 0.10
+# pass left 10,056 end-of-line and 2,745 short markers there, so M2 keeps
+# 0.45. With 0.20 on M4 and 0.10 above, 30 extra iterations left 17
+# overflowing cells on M4 to M6 at the banks' pin edges and under the
+# north pins, so those layers keep less.
+export RXB_LAYER_ADJUSTMENT    = M2 0.45 M3 0.30 M4 0.15 M5 0.05 M6 0.05 M7 0.05
+
+# The extra iterations take one to two and a half minutes each at this
+# size. Fifteen leave a few overflowing cells, which the detailed router
+# resolves.
+export GLOBAL_ROUTE_ARGS       = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
+
+# Repair at global route is left out in this pass. The routed database
+# is repaired by the ECO stage instead, on extracted parasitics.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # ======================================================================
 # Finishing

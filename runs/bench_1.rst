@@ -109,3 +109,30 @@ pins do not show whether an input is requesting. The scores became::
 Survivors 5, 22, 23, 25 and 30 remain (a prefetch entry of one channel, the
 allocator's next slot and round-robin priority, the queued and
 free-descriptor counts).
+
+6 Coverage and the last survivors
+=================================
+
+On RTL 9da6bed, ``signoff run --only coverage`` first read 99.56% of lines
+(896 of 900) and 97.82% of branches (359 of 367). The runs then gained
+stimulus, still twelve in all. ``test=contention`` stalls one source on an
+empty credit counter while all four sources queue three packets behind it,
+and checks that each new packet comes from the next source with packets
+waiting, which makes a grant-order check possible from the pins after all.
+``test=errors`` fills every descriptor share, sends start cells without
+room into open packets and cuts packets behind a stall on every pipe and
+channel. ``test=reset_core`` has cut packets discarded at their source, and
+``test=reset_apb`` waits out a register-file reset with a probe write.
+
+The reference model then dropped a start cell that found no room while its
+channel had an open packet, and left the packet open. The RTL cuts the open
+packet first, and the datasheet now states that outcome. Run func5 gave::
+
+    PASS  coverage     3 of 3 items passed
+    lines 100% (900 of 900), branches 100% (367 of 367)
+    mutants: 30 of 30 caught over all modules, 18 of 20 in control logic
+
+The two survivors in control logic are 97 (the destination of an open
+packet in a state that a probe build never saw in any run, with no proof)
+and 106 (the ``open_head`` register of pipe 3, which only feeds the
+descriptor's head field, a field that no read uses).

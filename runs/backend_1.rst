@@ -1,0 +1,77 @@
+.. ----------------------------------------------------------------------
+.. backend_1.rst
+.. Clock tree, repair and routing of placement_4
+.. ----------------------------------------------------------------------
+
+=============================================
+Run backend_1: clock tree and route of RTL 9da6bed
+=============================================
+
+1 Clock tree and repair
+=======================
+
+``make cts`` on placement_4 (commit bcc6c2c settings, 8 threads) built the
+trees from SLVT ``BUFx12f`` buffers, hung each bank's clock pin on its own
+``BUFx16f`` beside the leaf buffer of the nearest register, read the SDC
+again and repaired setup (800 iterations at most) and then hold with the HB
+cells freed. The stage's log reads::
+
+    cts_post: before repair: WC setup worst   -181.8 ps, total   -37951.4 ps
+    cts_post: before repair: BC hold  worst   -133.2 ps, total  -102777.0 ps
+    [INFO RSZ-0032] Inserted 5764 hold buffers.
+    cts_post: after repair: WC setup worst    -20.2 ps, total      -66.3 ps
+    cts_post: after repair: WC hold  worst     10.4 ps, total        0.0 ps
+    cts_post: after repair: TC hold  worst     12.7 ps, total        0.0 ps
+    cts_post: after repair: BC hold  worst      3.3 ps, total        0.0 ps
+
+The stage took 33 minutes, 20 of them in setup repair and 11 in hold
+repair. A second run of the same stage, forced by an edit of the settings
+file, gave the same figures. Before repair the worst setup paths ended on
+the enable pins of the descriptor queue's clock gates, whose clock arrives
+one gated subtree earlier than the registers that launch the late push
+flags. Repair took those from -181.8 to above -20 ps. The worst hold paths
+ran from the write stage into the bank pins.
+
+The stage's own report (``make report STAGE=cts``, estimated parasitics at
+SS) gives the figures below.
+
+============== ======== =========== ======== ========= ========
+Clock          Sinks    Min ps      Median   Max ps    Skew ps
+============== ======== =========== ======== ========= ========
+clk_n          6,423    340.0       371.9    443.6     103.5
+clk_s          6,423    331.9       360.0    391.6     59.7
+clk_apb        1,216    261.3       272.9    312.1     50.9
+============== ======== =========== ======== ========= ========
+
+The bank clock pins of ``clk_n`` arrive at 424 to 473 ps and those of
+``clk_s`` at 369 to 383 ps. The two core medians lie 11.9 ps apart (limit
+25). Insertion misses the limit of 350 ps on both core clocks, and skew
+misses 80 ps on ``clk_n``. Hold buffers take 1,029.8 um2, 8.21% of the cell
+area (limit 9%), 5,847 of the chains on scan links, 709 at macros and 247
+at ports. The SLVT share is 8.0%.
+
+2 Why the tree is late
+======================
+
+The latest ``clk_n`` sinks are the registers of ``u_buffer0``. Their clock
+path, at SS, reads::
+
+     1   10.2   49.4   25.2   25.2 ^ clk_n (in)
+     2    9.9  120.1   76.0  101.2 ^ u_clock_mux_n.u_select/Y (AO22x2_ASAP7_75t_R)
+     1    2.5   14.7   25.5  126.7 ^ delaybuf_24_clk_n/Y (BUFx12f_ASAP7_75t_SL)
+     ...                                delaybuf_25 to delaybuf_28
+     1    4.7    9.8   15.3  201.1 ^ clkbuf_regs_0_clk_n/Y (BUFx12f_ASAP7_75t_SL)
+     2   16.8   21.9   21.1  222.2 ^ clkbuf_0_clk_north_regs/Y (BUFx12f_ASAP7_75t_SL)
+     1   10.6   16.0   24.7  246.9 ^ clkbuf_1_0_0_clk_north_regs/Y (BUFx12f_ASAP7_75t_SL)
+     4   19.4   25.8   27.4  274.3 ^ clkbuf_1_0_1_clk_north_regs/Y (BUFx12f_ASAP7_75t_SL)
+    21   77.8   65.7   34.6  308.8 ^ clkbuf_3_1_0_clk_north_regs/Y (BUFx12f_ASAP7_75t_SL)
+    24   19.1   34.1  130.1  438.9 ^ clkbuf_leaf_2_clk_north_regs/Y (BUFx12f_ASAP7_75t_SL)
+
+Three parts make up the excess. The clock mux's ``AO22x2`` takes 76 ps at
+a slew of 120 ps. The tree builder adds five delay buffers (85 ps) in front
+of the ungated register tree to match the gated subtrees, which have three
+levels below each gate. The leaf buffers that feed the spread clusters of
+``u_buffer0`` take 110 to 130 ps. The next tree run therefore needs smaller
+sink clusters (a cluster diameter of about 20 um), a stronger drive right
+after each clock mux, and fewer gated levels, so that the balancing delay
+is not needed.

@@ -11,9 +11,9 @@ escape) keep the recirculation free of deadlock. An APB4 register file holds
 region sizes, credit limits and twelve queue-occupancy probes. The block is
 one flat hardened level in ASAP7 at 1.0625 GHz (941 ps), with 12 SRAM macros.
 
-![Placed layout of rxb](runs/rxb_layout.png)
+![Placed layout of rxb](runs/placement_4.png)
 
-The picture is the placed design of run placement_3 (412.6 x 108.0 um die):
+The picture is the placed design of run placement_4 (413.4 x 108.0 um die):
 the eight 256x128 banks stand upright in four pairs, each pair around the
 channel that holds its pipe's buffer logic, pipes 0 and 2 in the west half
 and 3 and 1 in the east half, with the descriptor memories at the ends of
@@ -21,11 +21,14 @@ the outer pairs. It is not yet routed.
 
 ## Status
 
-The design is **not signed off**. The RTL has not changed since commit
-56566be, and every figure below comes from that RTL: the placement figures
-from run placement_3 at that commit, and the bench figures from the bench of
-this commit (runs `runs/runs.rst`, `runs/bench_1.rst`). The clock-tree
-figures come from a trial on a copy of the first placement and say so.
+The design is **not signed off**. The RTL is frozen at commit 9da6bed
+(section 11 of the specification), with a die of 413.424 x 108.000 um and
+a core of 409.104 x 103.680 um. Every figure below comes from that RTL: the
+placement from run placement_4, the clock tree and repair from run
+backend_1 (records in `runs/`), and the bench, coverage and mutant figures
+from sign-off run func5 on the bench of this commit. `rxb` is one flat level
+with no hardened partition, so flat timing across a hierarchy does not
+apply.
 
 Closed at this commit:
 
@@ -34,33 +37,39 @@ Closed at this commit:
   scan and protocol-model documents.
 - Protocol models in Murphi: `make model` passes four runs and
   `make model-selftest` shows each model failing on a broken rule.
-- The whole RTL at full size, with `PREFETCH_DEPTH` 3.
+- The whole RTL at full size, with `PREFETCH_DEPTH` 3, frozen at 9da6bed.
 - The top-level bench: all twelve runs pass under `signoff`; the workload
   measures 544.00 Gb/s, also at prefetch depths 2 and 4 (`make
   bench-depths`), and three deliberate faults in `tests/faults` are caught.
+- Coverage: 100% of lines (900) and of branches (367), in CI.
+- Mutants: 30 of 30 caught over all modules and 18 of 20 in control logic,
+  in CI.
 - The flow through global placement, with scan (16 chains) and the
   floorplan check, run by CI with `signoff run --early`.
+- Clock trees with timing repair (estimated parasitics at SS): setup
+  -20.2 ps, hold met at SS, TT and FF, hold buffers 8.21% of the cell area.
 
 Open at this commit (each stands in `signoff/pending` where `signoff`
 judges it):
 
-- Size: 72,150 placed cells against the plan's 48,000. The base logic (14,057
-  flip-flops) is about twice the plan's estimate; depth 2 would save about
-  7,000 cells but misses timing on the refill path, so depth 3 stays.
-- Placed setup at SS is -68.0 ps before repair (aim about -47 ps). The
-  remaining paths are the north reset's fan-out into the south outputs'
-  allocator state and one counter path in each cell buffer.
-- Clock tree, routing, GDS, hand-off views and the full sign-off run have
-  not run on this RTL. Their scripts exist (`make cts grt route final views
-  picture eco`). A trial on a copy of the first placement built the trees
-  (insertion 474 and 526 ps, skew 106 and 159 ps at SS: both over their
-  limits), repaired setup to -36.4 ps and hold with 6.8% of the cell area in
-  HB cells, and routed globally without overflow, with an access point for
-  every bank pin (`runs/trial_cts_grt.rst`).
-- Mutants: 25 of 30 caught over all modules (bar 85%, open) and 14 of 20
-  in control logic (bar 70%, met); five survivors need directed tests.
-  Coverage has not been measured yet.
-- RTL freeze has not been declared.
+- Size: 72,509 placed cells against the plan's 48,000. The base logic
+  (14,061 flip-flops) is about twice the plan's estimate; depth 2 would save
+  about 7,000 cells but misses timing on the refill path, so depth 3 stays.
+- Placed setup at SS is -50.2 ps before repair, 3.2 ps short of the aim of
+  -47 ps. The path left runs from a buffer's refill-in-flight flag into the
+  shared descriptor queue's count.
+- Clock trees: insertion 443.6 ps (`clk_n`) and 391.6 ps (`clk_s`) against
+  350 ps, skew 103.5 ps on `clk_n` against 80 ps (run backend_1, which names
+  the causes).
+- Routing: global route ends with a few overflowing cells, which the
+  settings leave to the detailed router (`runs/backend_1.rst`). No detailed
+  route has finished on this RTL, so there is no GDS, no hand-off view and
+  no full sign-off run yet, and `make signoff` has not run to its end. The
+  pin-access part of review finding 9 is met at global route (an access
+  point for every bank pin), but no detailed route has yet shown zero
+  pin-access errors.
+- Shift-mode timing, hold at each corner on extracted parasitics, IR drop,
+  DRC and LVS have not been measured.
 
 ## Targets and results
 
@@ -69,28 +78,27 @@ and the run that gave it. A dash means that no run has measured it yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, packets of 4 cells or more | 544 Gb/s | 544.00 Gb/s | bench `test=workload` |
-| Throughput at `PREFETCH_DEPTH` 2 and 4 | 544 Gb/s | 544.00 and 544.00 Gb/s | `make bench-depths` |
-| Cell latency, pin to pin, uncontended | 8 cycles | 7 cycles | bench `test=latency` |
-| Credit to cell latency | 5 cycles | 3 cycles | bench `test=latency` |
-| Setup at SS, functional mode | 0 ps | -68.0 ps, placed, ideal clocks, before repair | placement_3 |
+| Throughput, packets of 4 cells or more | 544 Gb/s | 544.00 Gb/s | bench `test=workload` (func5) |
+| Throughput at `PREFETCH_DEPTH` 2 and 4 | 544 Gb/s | 544.00 and 544.00 Gb/s | `make bench-depths` (RTL 56566be) |
+| Cell latency, pin to pin, uncontended | 8 cycles | 7 cycles | bench `test=latency` (func5) |
+| Credit to cell latency | 5 cycles | 3 cycles | bench `test=latency` (func5) |
+| Line and branch coverage | 90% | 100% and 100% | func5 |
+| Mutants caught, all modules and control | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | func5 |
+| Setup at SS, functional mode | 0 ps | -50.2 ps placed before repair; -20.2 ps after the tree and repair, estimated parasitics | placement_4, backend_1 |
 | Setup at SS, shift mode | 0 ps | - | - |
-| Hold at SS, TT, FF, both modes | 0 ps | - | - |
-| Insertion delay, clk_n and clk_s | 350 ps | 474.4 and 525.5 ps at SS (miss), first RTL, estimated parasitics | trial c6 |
-| Skew, clk_n and clk_s | 80 ps | 105.5 and 158.6 ps at SS (miss), same trial | trial c6 |
-| Median sink latencies matched | 25 ps | 3.0 ps, same trial | trial c6 |
-| Hold-repair buffers | 9% of cell area | 6.80% after the tree, same trial, not yet routed | trial c6 |
-| SLVT share | 32% of cells | 6.1% | placement_3 |
+| Hold at SS, TT, FF, functional mode | 0 ps | +10.4, +12.7, +3.3 ps, estimated parasitics | backend_1 |
+| Insertion delay, clk_n and clk_s | 350 ps | 443.6 and 391.6 ps at SS (miss) | backend_1 |
+| Skew, clk_n and clk_s | 80 ps | 103.5 (miss) and 59.7 ps at SS | backend_1 |
+| Median sink latencies matched | 25 ps | 11.9 ps | backend_1 |
+| Hold-repair buffers | 9% of cell area | 8.21% after the tree, not yet routed | backend_1 |
+| SLVT share | 32% of cells | 8.0% after the tree | backend_1 |
 | Static IR drop per rail | 3% | - (grid estimate 1.6%) | - |
-| Scan chains | 16 within 10% | 16 chains of 847 to 917 flops (8.3%), 1 lockup latch | placement_3 |
+| Scan chains | 16 within 10% | 16 chains of 847 to 917 flops (8.3%), 1 lockup latch | placement_4 |
 | Scan shift through every chain | 16 chains | 16 of 16 pass, 128 bits each | `make scan-sim` on the placement_3 netlist |
-| Control outputs known after reset | none unknown | none unknown | `make check-xprop` (Icarus, four-state) on the RTL |
-| Utilization at floorplan | 53% | 53.5% | placement_3 |
-| Placed instances | about 48,000 | 72,150 (open) | placement_3 |
-| Outline | about 4:1 | core 408.2 x 103.7 um (3.94) | placement_3 |
-
-Flat timing across a hierarchy does not apply: `rxb` is one flat level with
-no hardened partition.
+| Control outputs known after reset | none unknown | none unknown | `make check-xprop` (Icarus, four-state) on RTL 56566be |
+| Utilization at floorplan | 53% | 53.5% | placement_4 |
+| Placed instances | about 48,000 | 72,509 (open) | placement_4 |
+| Outline | about 4:1 | core 409.1 x 103.7 um (3.95) | placement_4 |
 
 ## Layout of the repository
 
@@ -118,10 +126,17 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff run signoff/rxb.toml --only lock,design,bench,mutants`,
+It runs `signoff run signoff/rxb.toml --only
+lock,design,bench,coverage,mutants`,
 the flow through global placement (`make place`), the floorplan and scan
 check with its self-test, and `signoff run --early` on the placed database,
 and ends with a line `N passed, N failed`.
+
+`make signoff` builds every stage from the committed files, runs the
+project's own checks on the final database (scan shift simulation, hold
+buffers by class, clock figures, SLVT share, four-state run, floorplan and
+scan targets, with their self-tests) and then `signoff run
+signoff/rxb.toml` in both modes at every corner.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make model`
 and `make model-selftest` (protocol models, outside CI), `make scan-sim` and
