@@ -26,6 +26,9 @@ trial c5    cts repair   -36.4     -29.4     -103.0     --        --    --      
 trial c6    cts, hold    see rec.  see rec.  repaired   --        --    12,777.5       as placement_1
 trial g1    global route -333.1    -331.9    -55.9      0         --    12,777.5       as placement_1
 trial r1    route pass 0 not run   not run   not run    0         35654 12,777.5       as placement_1, stopped
+placement_4 place        -50.2     -4.2      not run    0.181     --    10,964.5       reset copies, 9da6bed
+backend_1   cts, repair  -20.2     -0.07     +3.3       --        --    12,543.6       9da6bed
+backend_1   global route not run   not run   not run    17 cells  --    12,543.6       9da6bed, failed
 =========== ============ ========= ========= ========== ========= ===== ============== ========================
 
 2 Records
@@ -36,4 +39,6 @@ trial r1    route pass 0 not run   not run   not run    0         35654 12,777.5
 * placement_3.rst: after the second round, with the placed picture.
 * trial_cts_grt.rst: clock tree and global route on a copy of placement_1.
 * bench_1.rst: the top-level bench against the RTL, the rules it settled,
-  and the mutant scores.
+  the mutant scores and coverage.
+* placement_4.rst: the frozen RTL placed, with its picture.
+* backend_1.rst: clock tree, repair and routing of placement_4.

@@ -94,8 +94,8 @@ and the run that gave it. A dash means that no run has measured it yet.
 | SLVT share | 32% of cells | 8.0% after the tree | backend_1 |
 | Static IR drop per rail | 3% | - (grid estimate 1.6%) | - |
 | Scan chains | 16 within 10% | 16 chains of 847 to 917 flops (8.3%), 1 lockup latch | placement_4 |
-| Scan shift through every chain | 16 chains | 16 of 16 pass, 128 bits each | `make scan-sim` on the placement_3 netlist |
-| Control outputs known after reset | none unknown | none unknown | `make check-xprop` (Icarus, four-state) on RTL 56566be |
+| Scan shift through every chain | 16 chains | 16 of 16 pass, 128 bits each | `make scan-sim` on the placement_4 netlist |
+| Control outputs known after reset | none unknown | none unknown | `make check-xprop` (Icarus, four-state) on RTL 9da6bed |
 | Utilization at floorplan | 53% | 53.5% | placement_4 |
 | Placed instances | about 48,000 | 72,509 (open) | placement_4 |
 | Outline | about 4:1 | core 409.1 x 103.7 um (3.95) | placement_4 |
