@@ -151,15 +151,6 @@ export POST_GLOBAL_ROUTE_TCL   = $(RXB_FLOW)/route_post_grt.tcl
 # north pins, so those layers keep less.
 export RXB_LAYER_ADJUSTMENT    = M2 0.45 M3 0.30 M4 0.15 M5 0.05 M6 0.05 M7 0.05
 
-# The extra iterations take one to two and a half minutes each at this
-# size. Fifteen leave a few overflowing cells, which the detailed router
-# resolves.
-export GLOBAL_ROUTE_ARGS       = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
-
-# Repair at global route is left out in this pass. The routed database
-# is repaired by the ECO stage instead, on extracted parasitics.
-export SKIP_INCREMENTAL_REPAIR = 1
-
 # ======================================================================
 # Finishing
 # ======================================================================

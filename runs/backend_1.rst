@@ -75,3 +75,60 @@ levels below each gate. The leaf buffers that feed the spread clusters of
 sink clusters (a cluster diameter of about 20 um), a stronger drive right
 after each clock mux, and fewer gated levels, so that the balancing delay
 is not needed.
+
+3 Global route
+==============
+
+Three global routes ran on the tree's database, each after a pin-access
+step that found an access point for every pin, banks included.
+
+========= ================================= ============ =================
+Attempt   Layer adjustments (M2 to M7)      Iterations   Result
+========= ================================= ============ =================
+g1        0.50 0.30 0.20 0.10 0.10 0.10     20 of 30     stopped by hand
+g2        0.45 0.30 0.20 0.10 0.10 0.10     30           17 cells overflow
+g3        0.45 0.30 0.15 0.05 0.05 0.05     15, allowed  stopped, GRT-0116
+g4        as g3, every route allowed     15, allowed  stopped, EST-0005
+========= ================================= ============ =================
+
+Attempt g1 still had 11 overflowing cells after 20 extra iterations, beside
+the east banks' pin edges (x = 283 to 290 um) and under the north pins. It
+was stopped, and its settings edit forced the tree stage to run again,
+which gave the same database. Attempt g2 ended with GRT-0116::
+
+    M4              887734        327187           36.86%             1 /  0 /  8
+    M5             1099553        254872           23.18%             0 /  3 /  7
+    M6             1014109        343017           33.08%             1 /  0 /  2
+    Total          5609535       1589985           28.34%             2 /  3 / 17
+    [WARNING GRT-0704] Try reduce the layer adjustment from 10% to 4%
+
+The overflow lies on M4 to M6, not on M2, so g3 keeps less on those layers
+and allows the few cells that 15 iterations leave (12, on M2 to M6) to the
+detailed router. Its first route passed, but the stock step's later
+incremental route does not take the step's arguments and stopped on the
+same cells::
+
+    [WARNING GRT-0115] Global routing finished with congestion.
+    global_route -end_incremental -congestion_report_file .../congestion_post_recover_power.rpt
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+For attempt g4, a wrapper in ``route_pre_grt.tcl`` added
+``-allow_congestion`` to every global route of the step. It passed both
+routes and the antenna check, and then stopped where the step estimates
+parasitics from the global route, which the router does not offer after a
+route that ended with overflow::
+
+    [WARNING GRT-0115] Global routing finished with congestion.
+    [INFO ANT-0002] Found 0 net violations.
+    estimate_parasitics -global_routing
+    [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+
+In the stock step, allowing overflow does not get past this point, so the
+wrapper and the allowance were taken out again and the settings keep the
+reserves of g3 with the stock 30 iterations. The next global
+route has to end without overflow, which means moving logic away from the
+east banks' pin edges and the north pin rows (placement blockages or
+padding there) rather than trimming the layer reserves further. Repair at global route was left
+out in g3 and g4 (``SKIP_INCREMENTAL_REPAIR``), since each extra iteration
+took one to two and a half minutes. The detailed route, GDS, views and the
+full sign-off run are still to come on this RTL.
