@@ -28,7 +28,8 @@ trial g1    global route -333.1    -331.9    -55.9      0         --    12,777.5
 trial r1    route pass 0 not run   not run   not run    0         35654 12,777.5       as placement_1, stopped
 placement_4 place        -50.2     -4.2      not run    0.181     --    10,964.5       reset copies, 9da6bed
 backend_1   cts, repair  -20.2     -0.07     +3.3       --        --    12,543.6       9da6bed
-backend_1   global route not run   not run   not run    17 cells  --    12,543.6       9da6bed, failed
+backend_1   global g2    not run   not run   not run    17 cells  --    12,543.6       9da6bed, failed
+backend_1   global g4    not run   not run   not run    12 cells  --    12,543.6       9da6bed, stopped
 =========== ============ ========= ========= ========== ========= ===== ============== ========================
 
 2 Records
