@@ -49,8 +49,8 @@ Closed at this commit:
 - Clock trees with timing repair (estimated parasitics at SS): setup
   -20.2 ps, hold met at SS, TT and FF, hold buffers 8.21% of the cell area.
 
-Open at this commit (each stands in `signoff/pending` where `signoff`
-judges it):
+Open at this commit (the clock, placed-timing and route items stand in
+`signoff/pending` under keys of the project's own):
 
 - Size: 72,509 placed cells against the plan's 48,000. The base logic
   (14,061 flip-flops) is about twice the plan's estimate; depth 2 would save
@@ -64,8 +64,9 @@ judges it):
 - Routing: every global route so far ended with 11 to 17 overflowing
   cells beside the east banks' pin edges and under the north pins, and
   the stock step stops on them even when overflow is allowed
-  (`runs/backend_1.rst`). No detailed route has finished on this RTL, so there is no GDS, no hand-off view and
-  no full sign-off run yet, and `make signoff` has not run to its end. The
+  (`runs/backend_1.rst`). No detailed route has finished on this RTL, so
+  there is no GDS, no hand-off view and no full sign-off run yet, and
+  `make signoff` has not run to its end. The
   pin-access part of review finding 9 is met at global route (an access
   point for every bank pin), but no detailed route has yet shown zero
   pin-access errors.
