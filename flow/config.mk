@@ -146,10 +146,10 @@ export POST_GLOBAL_ROUTE_TCL   = $(RXB_FLOW)/route_post_grt.tcl
 # read the platform's 0.25 already; these apply to global routing alone.
 # M2 carries the cells' pin access, and at 0.35 the trial's first detailed
 # pass left 10,056 end-of-line and 2,745 short markers there, so M2 keeps
-# 0.45. With 0.20 on M4 and 0.10 above, 30 extra iterations left 17
-# overflowing cells on M4 to M6 at the banks' pin edges and under the
-# north pins, so those layers keep less.
-export RXB_LAYER_ADJUSTMENT    = M2 0.45 M3 0.30 M4 0.15 M5 0.05 M6 0.05 M7 0.05
+# 0.40. Reserves on M4 to M7 left overflowing cells at the banks' pin
+# edges and under the north pins, and with none above M4 the route of
+# placement_4 ended without overflow.
+export RXB_LAYER_ADJUSTMENT    = M2 0.40 M3 0.25 M4 0.10 M5 0.00 M6 0.00 M7 0.00
 
 # ======================================================================
 # Finishing

@@ -79,7 +79,7 @@ is not needed.
 3 Global route
 ==============
 
-Three global routes ran on the tree's database, each after a pin-access
+Five global routes ran on the tree's database, each after a pin-access
 step that found an access point for every pin, banks included.
 
 ========= ================================= ============ =================
@@ -89,6 +89,7 @@ g1        0.50 0.30 0.20 0.10 0.10 0.10     20 of 30     stopped by hand
 g2        0.45 0.30 0.20 0.10 0.10 0.10     30           17 cells overflow
 g3        0.45 0.30 0.15 0.05 0.05 0.05     15, allowed  stopped, GRT-0116
 g4        as g3, every route allowed     15, allowed  stopped, EST-0005
+g5        0.40 0.25 0.10 0.00 0.00 0.00     30           no overflow
 ========= ================================= ============ =================
 
 Attempt g1 still had 11 overflowing cells after 20 extra iterations, beside
@@ -124,11 +125,29 @@ route that ended with overflow::
     [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
 
 In the stock step, allowing overflow does not get past this point, so the
-wrapper and the allowance were taken out again and the settings keep the
-reserves of g3 with the stock 30 iterations. The next global
-route has to end without overflow, which means moving logic away from the
-east banks' pin edges and the north pin rows (placement blockages or
-padding there) rather than trimming the layer reserves further. Repair at global route was left
+wrapper and the allowance were taken out again.
+
+Attempt g5 ran in a flow variant of its own on a copy of the tree's
+database, with no reserve above M4 and less on M2 to M4, as the router's
+warning suggested (GRT-0704), and without repair at global route. It ended
+without overflow, and its pin access again found an access point for every
+pin::
+
+    #stdCellPinNoAp        = 0
+    #macroNoAp             = 0
+    M2              663090        259279           39.10%             0 /  0 /  0
+    M4              989392        289043           29.21%             0 /  0 /  0
+    M6             1146692        358168           31.23%             0 /  0 /  0
+    Total          6343114       1500688           23.66%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1032752 um
+    route_post_grt: WC setup worst   -200.2 ps, total   -28494.2 ps
+    route_post_grt: BC hold  worst   -100.1 ps, total   -20742.0 ps
+
+The settings now hold g5's reserves, with repair at global route on. With
+global-route parasitics and no repair, setup reads -200.2 ps at SS and hold
+-59.1, -85.0 and -100.1 ps at SS, TT and FF, so the repair at global route
+has real work to do before a detailed route is worth starting. No detailed
+route was started in this session. Repair at global route was left
 out in g3 and g4 (``SKIP_INCREMENTAL_REPAIR``), since each extra iteration
 took one to two and a half minutes. The detailed route, GDS, views and the
 full sign-off run are still to come on this RTL.

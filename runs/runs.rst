@@ -30,6 +30,7 @@ placement_4 place        -50.2     -4.2      not run    0.181     --    10,964.5
 backend_1   cts, repair  -20.2     -0.07     +3.3       --        --    12,543.6       9da6bed
 backend_1   global g2    not run   not run   not run    17 cells  --    12,543.6       9da6bed, failed
 backend_1   global g4    not run   not run   not run    12 cells  --    12,543.6       9da6bed, stopped
+backend_1   global g5    -200.2    -28.5     -100.1     0         --    12,543.6       9da6bed, no repair
 =========== ============ ========= ========= ========== ========= ===== ============== ========================
 
 2 Records

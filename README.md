@@ -61,15 +61,15 @@ Open at this commit (the clock, placed-timing and route items stand in
 - Clock trees: insertion 443.6 ps (`clk_n`) and 391.6 ps (`clk_s`) against
   350 ps, skew 103.5 ps on `clk_n` against 80 ps (run backend_1, which names
   the causes).
-- Routing: every global route so far ended with 11 to 17 overflowing
-  cells beside the east banks' pin edges and under the north pins, and
-  the stock step stops on them even when overflow is allowed
-  (`runs/backend_1.rst`). No detailed route has finished on this RTL, so
-  there is no GDS, no hand-off view and no full sign-off run yet, and
-  `make signoff` has not run to its end. The
-  pin-access part of review finding 9 is met at global route (an access
-  point for every bank pin), but no detailed route has yet shown zero
-  pin-access errors.
+- Routing: four global routes stopped on 11 to 17 overflowing cells
+  beside the east banks' pin edges and under the north pins. A fifth, with
+  no reserve above M4, ended without overflow, but without its repair it
+  reads -200.2 ps of setup and -100.1 ps of hold at FF on global-route
+  parasitics (`runs/backend_1.rst`). No detailed route has run on this
+  RTL, so there is no GDS, no hand-off view and no full sign-off run yet,
+  and `make signoff` has not run to its end. The pin-access part of review
+  finding 9 is met at global route (an access point for every pin, banks
+  included), but no detailed route has yet shown zero pin-access errors.
 - Shift-mode timing, hold at each corner on extracted parasitics, IR drop,
   DRC and LVS have not been measured.
 
