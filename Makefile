@@ -50,7 +50,8 @@ CTS_CONFIG     = <(sed '/^\# Settings below this line are read by routing/,$$d' 
 CTS_INPUTS     = $(CTS_CONFIG) flow/rxb_flow.sdc constraints/rxb_func.sdc \
                  flow/cts_pre.tcl flow/cts_post.tcl flow/cts_repair.tcl
 ROUTE_INPUTS   = flow/config.mk flow/route_pre_grt.tcl flow/route_post_grt.tcl
-FINAL_INPUTS   = flow/config.mk flow/final_pre.tcl flow/final_post.tcl
+FINAL_INPUTS   = flow/config.mk flow/final_pre.tcl flow/final_post.tcl flow/eco.tcl \
+                 flow/cts_repair.tcl <(echo eco $(RXB_ECO))
 
 # A stage redoes when the hash of its inputs, and of the stage before,
 # differs from its stamp. File dates play no part. The hash is taken
@@ -59,7 +60,7 @@ inputs_hash    = hash=$$( { echo "$(SETTINGS)"; cat $(1); } | sha256sum | cut -c
 stamp_current  = [ -f $(1) ] && [ "$$hash" = "$$(cat $(STAMPS)/$(2) 2>/dev/null)" ]
 stamp_write    = mkdir -p $(STAMPS) && echo $$hash > $(STAMPS)/$(1)
 
-.PHONY: synth floorplan place adopt-place cts grt route final gds views picture eco \
+.PHONY: synth floorplan place adopt-place cts grt route final gds views picture \
         report signoff check-floorplan check-floorplan-selftest early clean-flow
 
 # ======================================================================
@@ -189,6 +190,15 @@ route: grt
 # Final database, GDS and views
 # ======================================================================
 
+# The fill step runs the timing ECO (flow/eco.tcl) on the routed
+# database. It needs the repair margins and fill cells, which the stock
+# step would otherwise drop from its environment, hence KEEP_VARS. The
+# hook is named here rather than in config.mk, which the routing stages
+# hash. RXB_ECO=1 turns the round on; it has not yet run on this design,
+# so the routed database is finished as it is.
+RXB_ECO        ?= 0
+ECO_HOOK        = $(if $(filter 1,$(RXB_ECO)),POST_DENSITY_FILL_TCL=$(CURDIR)/flow/eco.tcl)
+
 final: route
 	@$(call inputs_hash,$(STAMPS)/route $(FINAL_INPUTS)); \
 	if $(call stamp_current,$(RESULTS)/6_final.odb,final); then \
@@ -196,7 +206,7 @@ final: route
 	else \
 	  rm -f $(STAMPS)/final $(STAMPS)/views; \
 	  mkdir -p $(BACKEND)/final; \
-	  $(ORFS) RXB_REPORT_OUT=$(BACKEND)/final do-finish; \
+	  $(ORFS) KEEP_VARS=1 $(ECO_HOOK) RXB_REPORT_OUT=$(BACKEND)/final do-finish; \
 	  $(ORFS) do-gds; \
 	  $(call stamp_write,final); \
 	fi
@@ -242,16 +252,6 @@ picture:
 	mkdir -p $(dir $(PICTURE))
 	klayout -zz -rd input=$(PICTURE_DEF) -rd lefs="$(PICTURE_LEFS)" -rd output=$(PICTURE) \
 	  -r scripts/layout_picture.py 2>&1 | grep -v '^Warning'
-
-# ======================================================================
-# ECO
-# ======================================================================
-
-# A scripted round on the routed database, written as 6_eco.odb beside
-# the stage's own results.
-eco: final
-	$(ORFS) RXB_REPORT_OUT=$(BACKEND)/eco RUN_LOG_NAME_STEM=6_eco run \
-	  RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
 
 # ======================================================================
 # Reports

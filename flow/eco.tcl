@@ -1,33 +1,43 @@
 # ----------------------------------------------------------------------
 # eco.tcl
-# Timing ECO round on the routed database
+# Timing ECO on the routed database
 # ----------------------------------------------------------------------
 
-source $::env(SCRIPTS_DIR)/load.tcl
+# Sourced after the fill step has loaded 5_route.odb and copied it to
+# 6_1_fill.odb. A round runs only where extracted slack misses, and then
+# writes 6_1_fill.odb again, so that the final report and the GDS take
+# the repaired database.
 source $::env(RXB_FLOW)/cts_repair.tcl
 
-load_design 6_final.odb 6_final.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+define_process_corner -ext_model_index 0 X
 
 # ======================================================================
-# Parasitics by corner
+# Extracted slack
 # ======================================================================
 
-# Sign-off's own extraction where it exists (RXB_ECO_SPEF_DIR, one
-# CORNER.spef each), else the flow's. Both are read once for each corner.
-foreach corner $::env(CORNERS) {
-  set spef $::env(RESULTS_DIR)/6_final.spef
-  if {[info exists ::env(RXB_ECO_SPEF_DIR)]} {
-    foreach name [list $corner [dict get {WC SS TC TT BC FF} $corner]] {
-      if {[file exists $::env(RXB_ECO_SPEF_DIR)/$name.spef]} {
-        set spef $::env(RXB_ECO_SPEF_DIR)/$name.spef
-      }
-    }
+# The kit has one set of extraction rules, so every corner reads the
+# same file, each on its own.
+proc rxb_eco_extract {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
   }
-  read_spef -corner $corner $spef
 }
+
+rxb_eco_extract 6_eco_before
 rxb_report_slack "eco: before"
+
+set missed 0
+foreach {scene side} {WC max WC min TC min BC min} {
+  if {[sta::worst_slack -$side -scene $scene] < 0} { set missed 1 }
+}
+if {!$missed} {
+  utl::report "eco: no slack missed, database left as routed"
+  return
+}
 
 # ======================================================================
 # Edits
@@ -84,7 +94,7 @@ utl::report "eco: [dict size $touched] nets to reroute"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # A net that was not touched can still lose its pin access here
-# (DRT-1231). Destroy its wires too and run this script again.
+# (DRT-1231). Its wires then need destroying too, before a second run.
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
 
 # ======================================================================
@@ -95,5 +105,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-write_db $::env(RESULTS_DIR)/6_eco.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_eco.sdc
+rxb_eco_extract 6_eco_after
+rxb_report_slack "eco: after"
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -31,6 +31,8 @@ backend_1   cts, repair  -20.2     -0.07     +3.3       --        --    12,543.6
 backend_1   global g2    not run   not run   not run    17 cells  --    12,543.6       9da6bed, failed
 backend_1   global g4    not run   not run   not run    12 cells  --    12,543.6       9da6bed, stopped
 backend_1   global g5    -200.2    -28.5     -100.1     0         --    12,543.6       9da6bed, no repair
+clock t10   cts, trial   -119.2    -24.4     -77.8      --        --    --             9da6bed, before repair
+backend_2   global route -68.9     -1.09     -46.6      0         --    12,744.4       9da6bed, repaired
 =========== ============ ========= ========= ========== ========= ===== ============== ========================
 
 2 Records
@@ -44,3 +46,7 @@ backend_1   global g5    -200.2    -28.5     -100.1     0         --    12,543.6
   the mutant scores and coverage.
 * placement_4.rst: the frozen RTL placed, with its picture.
 * backend_1.rst: clock tree, repair and routing of placement_4.
+* clock_trials_1.rst: twelve clock-tree trials on placement_4, before
+  repair.
+* backend_2.rst: global route with repair and the detailed route of
+  backend_1's tree.
