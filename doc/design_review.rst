@@ -135,7 +135,9 @@ The findings of the review of the plan are listed below.
      - medium
      - Superseded by case 12. The banks stand upright with their pins on
        the west edge on M4, where M4 reaches them directly.
-     - ``scripts/check_floorplan.py``, sign-off routing check
+     - ``scripts/check_floorplan.py``, run backend_2 (detailed route with
+       an access point for every pin and no violation), sign-off routing
+       check
    * - 10
      - Hold-buffer area. Bank inputs (50 ps hold), scan links and
        north-south paths were estimated at 535 to 720 um2 of BUFx2 against

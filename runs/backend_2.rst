@@ -77,7 +77,130 @@ flags into the crossbar data registers). Hold repair put an
 ``OA222x2`` ahead of it. That chain is a setup-and-hold conflict of the
 crossing, with 58 ps of setup and 38 ps of hold uncertainty on it.
 
-3 Timing ECO stage
+3 Detailed route
+================
+
+``make route ROUTE_WNS_LIMIT=-70`` started the detailed router (12
+threads) on this database. The gate was lowered from -50 to -70 ps on the
+command line for this run alone, because a full pass through GDS and
+sign-off was wanted to measure the misses on extracted parasitics, and
+because the remaining setup paths are few (TNS -1.1 ns) and mostly on one
+crossing. Pin access found an access point for every pin, banks included,
+before the first pass::
+
+    #stdCellPinNoAp        = 0
+    #stdCellPinCnt         = 307585
+    #macroNoAp             = 0
+
+The route ended with no violation after eight iterations. It took 2 h 49 min
+(2 h 40 min in the router), 108,000 s of CPU time and 36 GB of memory at
+its peak. The first three iterations took most of the time, since each of
+them routes every net again.
+
+========= ============ ============
+Iteration Violations   Elapsed min
+========= ============ ============
+0         37,457       40
+1         7,394        45
+2         5,712        37
+3         410          24
+4         26           6
+5         4            1
+6         4            1
+7         0            5
+========= ============ ============
+
+Most of the first iteration's markers lay on M2 (11,637 end-of-line
+keep-out, 5,387 recheck, 2,578 short). The route has 871,844 um of wire,
+mostly on M3 (220,205 um) and M6 (206,222 um), and 1,011,663 vias. The
+antenna check found no violation on nets or pins, so no diode was needed.
+For review finding 9, the detailed route of the upright banks ends with no
+violation in the router's own check, pin access included.
+
+4 Final database and sign-off
+=============================
+
+``make final`` (ECO round off) wrote the final database, its extraction
+and the GDS in 10 minutes. Sign-off then ran on that database in three
+parts (``--only`` with the timing, layout and deck checks), with the
+results below. The full run, with the function and logic groups, power
+and IR drop, has not run on it.
+
+============ ======= =====================================================
+Check        Result  Figure
+============ ======= =====================================================
+corners      pass    11 of 11
+parasitics   pass    3 of 3
+slack        fail    28 of 39 items pass
+electrical   fail    7 of 13 items pass, 358 slew misses at SS
+placement    pass    4 of 4
+macros       pass    11 of 11
+grid         pass    7 of 7
+antenna      n/a     the kit has no antenna rules
+lvs          pass    7 of 7 (metal traced to the cells' pins, no deck)
+============ ======= =====================================================
+
+Slack by mode and corner, from sign-off's own extraction, is listed
+below; TNS is the sum over the endpoints that miss.
+
+===== ====== ============== ======================= ======================
+Mode  Corner Setup WNS ps   Hold WNS ps             Endpoints that miss
+===== ====== ============== ======================= ======================
+func  SS     -132.8         -8.2                    208 setup, 3 hold
+func  TT     met            -22.4                   4 hold
+func  FF     met            -38.8                   79 hold
+shift SS     met            -240.2                  569 hold
+shift TT     met            -210.5                  657 hold
+shift FF     met            -200.3                  782 hold
+===== ====== ============== ======================= ======================
+
+Setup TNS at SS is -4.91 ns. One crossbar output misses its output budget
+by 11.8 ps at SS, and in the shift mode the APB read-data outputs miss
+hold by up to 68.5 ps. Hold TNS in the functional mode is -13, -74 and
+-563 ps at SS, TT and FF, and in the shift mode -27.4, -28.6 and -33.3 ns.
+
+``make checks`` on the final database (the flow's extraction, which gives
+the same slack as sign-off's) measures the clock figures below.
+
+====== ======================= ======================= ===============
+Corner clk_n insertion / skew  clk_s insertion / skew  Medians apart
+====== ======================= ======================= ===============
+SS     492.6 / 170.4           474.4 / 144.1           12.3
+TT     394.4 / 151.2           378.5 / 138.8           16.9
+FF     343.8 / 146.0           329.8 / 137.7           18.0
+====== ======================= ======================= ===============
+
+Insertion misses 350 ps at SS and TT, skew misses 80 ps at every corner,
+and the medians stay within 25 ps. The same checks measure the
+hold buffers at 1,206.2 um2, 9.46% of the cell area against 9% (scan links
+721.5 um2, macro inputs 328.2 um2, other 104.1 um2, ports 35.4 um2 and
+crossings 17.0 um2 at SS). The SLVT share is 8.52%. ``make scan-sim`` on
+the final netlist passes all 16 chains. The four-state run of the final
+netlist in Icarus stopped at its limit of 1,800 s, so that check fails on
+this database; its run on the RTL passes.
+
+5 Causes of the misses
+======================
+
+The worst setup path at SS writes bank data in ``u_buffer3``: a write-stage
+register, an ``OA211x2`` driving 24.7 fF at a slew of 156 ps, two repair
+buffers, two ``HB4xp67`` hold cells (106 ps each) and a ``BUFx2`` driving
+33 fF into the bank pin. The routed nets carry more load than the global
+route had estimated, and many weak drivers now see slews of 150 to 330 ps.
+
+The shift-mode hold misses come from clock trees that the functional mode
+keeps apart. In shift mode every register runs on ``scan_clk``, and a
+register of the APB tree (clocked at 344 ps) launches into a synchroniser
+of the north tree (clocked at 669 ps, behind its five delay buffers). The
+flow repairs hold with the functional SDC, where such paths are
+asynchronous crossings, so they got no hold repair. ``scan_clk`` also
+enters through a ``BUFx2`` that drives 44 fF at a slew of 290 ps.
+
+The slew misses above 1 ns are all on ``scan_mode``, an input held by case
+analysis, which the flow's port buffering leaves out; its 35 loads span the
+die. The others are on ordinary routed nets of weak drivers.
+
+6 Timing ECO stage
 ==================
 
 The final stage can now run a timing ECO on the routed database, before

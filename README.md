@@ -11,24 +11,28 @@ escape) keep the recirculation free of deadlock. An APB4 register file holds
 region sizes, credit limits and twelve queue-occupancy probes. The block is
 one flat hardened level in ASAP7 at 1.0625 GHz (941 ps), with 12 SRAM macros.
 
-![Placed layout of rxb](runs/placement_4.png)
+![Routed layout of rxb](runs/backend_2.png)
 
-The picture is the placed design of run placement_4 (413.4 x 108.0 um die):
+The picture is the routed design of run backend_2 (413.4 x 108.0 um die):
 the eight 256x128 banks stand upright in four pairs, each pair around the
 channel that holds its pipe's buffer logic, pipes 0 and 2 in the west half
 and 3 and 1 in the east half, with the descriptor memories at the ends of
-the outer pairs. It is not yet routed.
+the outer pairs. The placed picture of run placement_4 is
+`runs/placement_4.png`.
 
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit 9da6bed
 (section 11 of the specification), with a die of 413.424 x 108.000 um and
 a core of 409.104 x 103.680 um. Every figure below comes from that RTL: the
-placement from run placement_4, the clock tree and repair from run
-backend_1 (records in `runs/`), and the bench, coverage and mutant figures
-from sign-off run func5 on the bench of this commit. `rxb` is one flat level
-with no hardened partition, so flat timing across a hierarchy does not
-apply.
+placement from run placement_4, the clock tree from run backend_1, global
+and detailed route and the final database from run backend_2 (records in
+`runs/`), sign-off figures from `signoff run` with `--only` on that final
+database (timing, layout and deck groups), and the bench, coverage and
+mutant figures from sign-off run func5 on the bench of this commit. The
+flow settings that made backend_2 are those of commit 5babdd3, which this
+commit keeps. `rxb` is one flat level with no hardened partition, so flat
+timing across a hierarchy does not apply.
 
 Closed at this commit:
 
@@ -46,32 +50,46 @@ Closed at this commit:
   in CI.
 - The flow through global placement, with scan (16 chains) and the
   floorplan check, run by CI with `signoff run --early`.
-- Clock trees with timing repair (estimated parasitics at SS): setup
-  -20.2 ps, hold met at SS, TT and FF, hold buffers 8.21% of the cell area.
+- Every stage to GDS (backend_2): global route without overflow, detailed
+  route with no violation after eight iterations and an access point for
+  every pin (review finding 9), no antenna violation, final database and
+  GDS.
+- Sign-off on the final database: placement, grid, corners, parasitics
+  and LVS pass; antenna is not applicable in this kit.
+- Scan shift through all 16 chains of the final netlist (`make scan-sim`).
 
-Open at this commit (the clock, placed-timing and route items stand in
-`signoff/pending` under keys of the project's own):
+Open at this commit (the project's own items stand in `signoff/pending`
+under keys without a colon, the sign-off misses under their check names):
 
-- Size: 72,509 placed cells against the plan's 48,000. The base logic
-  (14,061 flip-flops) is about twice the plan's estimate; depth 2 would save
-  about 7,000 cells but misses timing on the refill path, so depth 3 stays.
+- Setup in the functional mode at SS: -132.8 ps, 208 endpoints, TNS
+  -4.91 ns (sign-off). The worst paths are bank write data through repair
+  buffers and long routed nets with slews up to 330 ps.
+- Hold in the functional mode: -8.2, -22.4 and -38.8 ps at SS, TT and FF
+  (3, 4 and 79 endpoints). Hold in the shift mode: -240, -210 and -200 ps
+  (569 to 782 endpoints; the worst runs from a register into a
+  synchroniser's first stage, a crossing that the flow's SDC does not time)
+  and -64.5 to -68.5 ps at the APB read-data outputs.
+- Output setup: 11.8 ps short at one crossbar output.
+- Slew: 358 pins over 320 ps at SS, 32 of them above 1 ns on the unbuffered
+  `scan_mode` net (35 loads across the die).
+- Clock trees on extracted parasitics: insertion 492.6 ps (`clk_n`) and
+  474.4 ps (`clk_s`) at SS against 350 ps (met at FF only), skew 146 to
+  170 ps against 80 ps at every corner; the medians stay within 18.0 ps
+  (limit 25). Run clock_trials_1 names the causes and a tree that meets
+  every target on `clk_s`, before repair.
+- Hold-repair buffers: 9.46% of the cell area against 9%.
+- The four-state run of the final netlist (Icarus) did not end within its
+  limit of 1800 s; on the RTL it passes.
+- Size: 72,509 placed cells against the plan's 48,000 (87,150 after
+  repair). The base logic (14,061 flip-flops) is about twice the plan's
+  estimate; depth 2 would save about 7,000 cells but misses timing on the
+  refill path, so depth 3 stays.
 - Placed setup at SS is -50.2 ps before repair, 3.2 ps short of the aim of
-  -47 ps. The path left runs from a buffer's refill-in-flight flag into the
-  shared descriptor queue's count.
-- Clock trees: insertion 443.6 ps (`clk_n`) and 391.6 ps (`clk_s`) against
-  350 ps, skew 103.5 ps on `clk_n` against 80 ps (run backend_1, which names
-  the causes).
-- Routing: four global routes stopped on 11 to 17 overflowing cells
-  beside the east banks' pin edges and under the north pins. A fifth, with
-  no reserve above M4, ended without overflow, but without its repair it
-  reads -200.2 ps of setup and -100.1 ps of hold at FF on global-route
-  parasitics (`runs/backend_1.rst`). No detailed route has run on this
-  RTL, so there is no GDS, no hand-off view and no full sign-off run yet,
-  and `make signoff` has not run to its end. The pin-access part of review
-  finding 9 is met at global route (an access point for every pin, banks
-  included), but no detailed route has yet shown zero pin-access errors.
-- Shift-mode timing, hold at each corner on extracted parasitics, IR drop,
-  DRC and LVS have not been measured.
+  -47 ps (the refill-in-flight flag into the descriptor queue's count).
+- Not yet run on this database: the ECO round (written, off), the
+  function and logic groups of sign-off (gate-level bench, equivalence,
+  structure, crossings), power and IR drop, and one `make signoff` from end
+  to end, and no DRC verdict has come in on the final GDS.
 
 ## Targets and results
 
@@ -86,18 +104,23 @@ and the run that gave it. A dash means that no run has measured it yet.
 | Credit to cell latency | 5 cycles | 3 cycles | bench `test=latency` (func5) |
 | Line and branch coverage | 90% | 100% and 100% | func5 |
 | Mutants caught, all modules and control | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | func5 |
-| Setup at SS, functional mode | 0 ps | -50.2 ps placed before repair; -20.2 ps after the tree and repair, estimated parasitics | placement_4, backend_1 |
-| Setup at SS, shift mode | 0 ps | - | - |
-| Hold at SS, TT, FF, functional mode | 0 ps | +10.4, +12.7, +3.3 ps, estimated parasitics | backend_1 |
-| Insertion delay, clk_n and clk_s | 350 ps | 443.6 and 391.6 ps at SS (miss) | backend_1 |
-| Skew, clk_n and clk_s | 80 ps | 103.5 (miss) and 59.7 ps at SS | backend_1 |
-| Median sink latencies matched | 25 ps | 11.9 ps | backend_1 |
-| Hold-repair buffers | 9% of cell area | 8.21% after the tree, not yet routed | backend_1 |
-| SLVT share | 32% of cells | 8.0% after the tree | backend_1 |
+| Setup at SS, functional mode | 0 ps | -132.8 ps, TNS -4.91 ns (miss); placed -50.2 ps before repair | sign-off on backend_2; placement_4 |
+| Setup at SS, shift mode | 0 ps | met | sign-off on backend_2 |
+| Hold at SS, TT, FF, functional mode | 0 ps | -8.2, -22.4, -38.8 ps (miss) | sign-off on backend_2 |
+| Hold at SS, TT, FF, shift mode | 0 ps | -240.2, -210.5, -200.3 ps (miss) | sign-off on backend_2 |
+| Insertion delay, clk_n and clk_s | 350 ps | 492.6 and 474.4 ps at SS, 394.4 and 378.5 at TT (miss); 343.8 and 329.8 at FF | `make checks` on backend_2 |
+| Skew, clk_n and clk_s | 80 ps | 170.4 and 144.1 ps at SS, 146.0 and 137.7 at FF (miss) | `make checks` on backend_2 |
+| Median sink latencies matched | 25 ps | 12.3, 16.9, 18.0 ps at SS, TT, FF | `make checks` on backend_2 |
+| Hold-repair buffers | 9% of cell area | 9.46% (miss) | `make checks` on backend_2 |
+| SLVT share | 32% of cells | 8.52% | `make checks` on backend_2 |
+| Slew | 320 ps | 358 pins over at SS (miss) | sign-off on backend_2 |
+| Detailed route | no violation | 0 after 8 iterations, no pin without access | backend_2 |
+| LVS | clean | pass | sign-off on backend_2 |
+| DRC | clean | no verdict yet (sign-off drc started on backend_2, not finished) | - |
 | Static IR drop per rail | 3% | - (grid estimate 1.6%) | - |
 | Scan chains | 16 within 10% | 16 chains of 847 to 917 flops (8.3%), 1 lockup latch | placement_4 |
-| Scan shift through every chain | 16 chains | 16 of 16 pass, 128 bits each | `make scan-sim` on the placement_4 netlist |
-| Control outputs known after reset | none unknown | none unknown | `make check-xprop` (Icarus, four-state) on RTL 9da6bed |
+| Scan shift through every chain | 16 chains | 16 of 16 pass, 128 bits each | `make scan-sim` on the backend_2 netlist |
+| Control outputs known after reset | none unknown | none unknown on the RTL; the final netlist's run passed its 1800 s limit (open) | `make check-xprop` (Icarus, four-state) on RTL 9da6bed and on backend_2 |
 | Utilization at floorplan | 53% | 53.5% | placement_4 |
 | Placed instances | about 48,000 | 72,509 (open) | placement_4 |
 | Outline | about 4:1 | core 409.1 x 103.7 um (3.95) | placement_4 |
@@ -144,6 +167,7 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make model`
 and `make model-selftest` (protocol models, outside CI), `make scan-sim` and
 `make scan-sim-cut`, `make bench-depths` (throughput at prefetch depths 2
 and 4), `make checks` and `make checks-selftest` (hold buffers by class,
-clock figures, SLVT share, four-state run), and the later stages named in
-the status above. `build/` holds every result; each stage redoes when the
+clock figures, SLVT share, four-state run), `make grt`, `make route`,
+`make final` (with `RXB_ECO=1`, the timing ECO round), `make views` and
+`make picture`. `build/` holds every result; each stage redoes when the
 content of its inputs changes.
