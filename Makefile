@@ -194,8 +194,8 @@ route: grt
 # database. It needs the repair margins and fill cells, which the stock
 # step would otherwise drop from its environment, hence KEEP_VARS. The
 # hook is named here rather than in config.mk, which the routing stages
-# hash. RXB_ECO=1 turns the round on; it has not yet run on this design,
-# so the routed database is finished as it is.
+# hash. RXB_ECO=1 turns the round on. Its detailed route has not yet run
+# through on this design, so the routed database is finished as it is.
 RXB_ECO        ?= 0
 ECO_HOOK        = $(if $(filter 1,$(RXB_ECO)),POST_DENSITY_FILL_TCL=$(CURDIR)/flow/eco.tcl)
 

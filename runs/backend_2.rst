@@ -133,12 +133,23 @@ corners      pass    11 of 11
 parasitics   pass    3 of 3
 slack        fail    28 of 39 items pass
 electrical   fail    7 of 13 items pass, 358 slew misses at SS
+clocks       fail    11 of 16 items pass
+sdc          pass    23 of 23
+constrained  pass    19 of 19
+exceptions   pass    3 of 3
 placement    pass    4 of 4
 macros       pass    11 of 11
 grid         pass    7 of 7
 antenna      n/a     the kit has no antenna rules
+drc          pass    3 of 3, on 93 of 462 windows
 lvs          pass    7 of 7 (metal traced to the cells' pins, no deck)
 ============ ======= =====================================================
+
+The DRC deck ran on 93 of the die's 462 windows. Its 55,233 markers lie in
+17 rules that stock blocks break too, which sign-off does not judge; the
+most frequent are via enclosures (V7.M8.AUX.2 11,214, V4.M5.AUX.2
+11,126, V5.M6.AUX.2 7,245, V2.M3.AUX.2 5,211, V6.M7.AUX.2 4,472), M1.S.2
+(5,435), LIG.S.4-5 (5,172) and M4.S.5 (3,572).
 
 Slack by mode and corner, from sign-off's own extraction, is listed
 below; TNS is the sum over the endpoints that miss.
@@ -154,7 +165,10 @@ shift TT     met            -210.5                  657 hold
 shift FF     met            -200.3                  782 hold
 ===== ====== ============== ======================= ======================
 
-Setup TNS at SS is -4.91 ns. One crossbar output misses its output budget
+The clocks check finds 576 of the 14,062 register clock pins with a slew
+above 60 ps at TT (worst 244.7 ps), on the routed leaf nets, and port skew
+on clk_n of 49.7, 53.0 and 58.3 ps at SS, TT and FF against 47.05 ps at
+``u_intake0.pin_dest[1]``. Setup TNS at SS is -4.91 ns. One crossbar output misses its output budget
 by 11.8 ps at SS, and in the shift mode the APB read-data outputs miss
 hold by up to 68.5 ps. Hold TNS in the functional mode is -13, -74 and
 -563 ps at SS, TT and FF, and in the shift mode -27.4, -28.6 and -33.3 ns.
@@ -208,5 +222,23 @@ the final report and the GDS (``flow/eco.tcl``, as the fill step's hook,
 with ``RXB_ECO=1``). It extracts the routed database, and where any slack
 misses it repairs setup and then hold, legalises only the new and resized
 cells, destroys the wires of every net they touch, routes those again
-globally and in detail, fills, and extracts again. The round has not run on
-this design yet, so it is off by default.
+globally and in detail, fills, and extracts again.
+
+One round ran on a copy of the routed database, in a flow variant of its
+own at 4 threads. Its extraction gave the same worst slack as sign-off's
+(-132.8 ps setup at SS, -38.8 ps hold at FF). Setup repair reached
++0.3 ps in 3.4 minutes by resizing 178 cells (156 of them a faster Vt),
+without a new buffer. Hold repair then inserted 16 buffers and ended at
+-8.1 ps at a bank's write-data pin, where it found no room within the
+setup margin (RSZ-0064). The round left 1,409 nets to route again::
+
+    eco: before: WC setup worst   -132.8 ps, total    -4929.3 ps
+        final |  0 | 178 |  0 |  0 |  2 | +0.0% |  0.317 | ... |  0 | ...
+        final |  2 |  16 |  0 | +0.2% | -8.124 | -18.838 | u_buffer0.g_bank[1]...
+    eco: 1409 nets to reroute
+
+The incremental detailed route then needed 25.7 GB and reached 10% of its
+first iteration in 11 minutes, since the router walks every tile of the
+block even for a few nets. It was stopped for lack of time, so the round
+has not written a database, and the stage stays off by default. It needs
+the router's 12 threads, and its figures after routing are still to come.

@@ -33,6 +33,8 @@ backend_1   global g4    not run   not run   not run    12 cells  --    12,543.6
 backend_1   global g5    -200.2    -28.5     -100.1     0         --    12,543.6       9da6bed, no repair
 clock t10   cts, trial   -119.2    -24.4     -77.8      --        --    --             9da6bed, before repair
 backend_2   global route -68.9     -1.09     -46.6      0         --    12,744.4       9da6bed, repaired
+backend_2   route        --        --        --         --        0     12,744.4       9da6bed, 8 iterations
+backend_2   final        -132.8    -4.91     -38.8      --        0     12,744.4       9da6bed, shift hold -240.2
 =========== ============ ========= ========= ========== ========= ===== ============== ========================
 
 2 Records

@@ -54,8 +54,11 @@ Closed at this commit:
   route with no violation after eight iterations and an access point for
   every pin (review finding 9), no antenna violation, final database and
   GDS.
-- Sign-off on the final database: placement, grid, corners, parasitics
-  and LVS pass; antenna is not applicable in this kit.
+- Sign-off on the final database: placement, macros, grid, routing,
+  corners, parasitics, SDC, constrained, exceptions, DRC and LVS pass;
+  antenna is not applicable in this kit. DRC ran on 93 of the die's 462
+  windows, and its 55,233 markers lie in 17 rules that stock blocks break
+  too, which it does not judge.
 - Scan shift through all 16 chains of the final netlist (`make scan-sim`).
 
 Open at this commit (the project's own items stand in `signoff/pending`
@@ -70,6 +73,9 @@ under keys without a colon, the sign-off misses under their check names):
   synchroniser's first stage, a crossing that the flow's SDC does not time)
   and -64.5 to -68.5 ps at the APB read-data outputs.
 - Output setup: 11.8 ps short at one crossbar output.
+- Clock slew: 576 register clock pins above 60 ps at TT (worst 244.7 ps,
+  routed leaf nets); port skew on `clk_n` 49.7 to 58.3 ps against
+  47.05 ps at two to five intake registers.
 - Slew: 358 pins over 320 ps at SS, 32 of them above 1 ns on the unbuffered
   `scan_mode` net (35 loads across the die).
 - Clock trees on extracted parasitics: insertion 492.6 ps (`clk_n`) and
@@ -86,10 +92,13 @@ under keys without a colon, the sign-off misses under their check names):
   refill path, so depth 3 stays.
 - Placed setup at SS is -50.2 ps before repair, 3.2 ps short of the aim of
   -47 ps (the refill-in-flight flag into the descriptor queue's count).
-- Not yet run on this database: the ECO round (written, off), the
+- The timing ECO round (off by default) repaired setup to +0.3 ps and
+  hold at FF to -8.1 ps on a copy of the routed database, but its
+  incremental detailed route was stopped unfinished (`runs/backend_2.rst`).
+- Not yet run on this database: the
   function and logic groups of sign-off (gate-level bench, equivalence,
   structure, crossings), power and IR drop, and one `make signoff` from end
-  to end, and no DRC verdict has come in on the final GDS.
+  to end.
 
 ## Targets and results
 
@@ -116,7 +125,7 @@ and the run that gave it. A dash means that no run has measured it yet.
 | Slew | 320 ps | 358 pins over at SS (miss) | sign-off on backend_2 |
 | Detailed route | no violation | 0 after 8 iterations, no pin without access | backend_2 |
 | LVS | clean | pass | sign-off on backend_2 |
-| DRC | clean | no verdict yet (sign-off drc started on backend_2, not finished) | - |
+| DRC | clean | pass, 93 of 462 windows, stock-block rules not judged | sign-off on backend_2 |
 | Static IR drop per rail | 3% | - (grid estimate 1.6%) | - |
 | Scan chains | 16 within 10% | 16 chains of 847 to 917 flops (8.3%), 1 lockup latch | placement_4 |
 | Scan shift through every chain | 16 chains | 16 of 16 pass, 128 bits each | `make scan-sim` on the backend_2 netlist |
