@@ -121,14 +121,18 @@ violation in the router's own check, pin access included.
 =============================
 
 ``make final`` (ECO round off) wrote the final database, its extraction
-and the GDS in 10 minutes. Sign-off then ran on that database in three
-parts (``--only`` with the timing, layout and deck checks), with the
-results below. The full run, with the function and logic groups, power
-and IR drop, has not run on it.
+and the GDS in 10 minutes. Sign-off then ran on that database in four
+parts (``--only`` with the timing, layout, deck and logic checks), with
+the results below. The gate-level bench, the RTL match, power and IR drop
+have not run on it.
 
 ============ ======= =====================================================
 Check        Result  Figure
 ============ ======= =====================================================
+size         pass    2 of 2
+equiv        pass    6 of 6, final against synthesised netlist
+structure    pass    7 of 7, after five unread APB inputs were listed
+crossings    fail    3 of 4, 34,056 crossings without an entry
 corners      pass    11 of 11
 parasitics   pass    3 of 3
 slack        fail    28 of 39 items pass
@@ -144,6 +148,12 @@ antenna      n/a     the kit has no antenna rules
 drc          pass    3 of 3, on 93 of 462 windows
 lvs          pass    7 of 7 (metal traced to the cells' pins, no deck)
 ============ ======= =====================================================
+
+The structure check first failed on five unread inputs, the APB address
+bits 1:0 and the protection bits, which the interface datasheet ignores.
+They are now listed with that reason, and the check passes. The
+configuration has no crossing entry yet, so every crossing is unlisted,
+the three reset synchronisers first.
 
 The DRC deck ran on 93 of the die's 462 windows. Its 55,233 markers lie in
 17 rules that stock blocks break too, which sign-off does not judge; the

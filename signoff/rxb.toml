@@ -50,6 +50,11 @@ what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock domain to the next"
 
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot[0]", "apb_pprot[1]", "apb_pprot[2]"]
+reason = "registers are word-aligned, so address bits 1:0 are ignored, and the protection bits are ignored (Euphrates-RXB interface datasheet, section 2.4)"
+
 # ======================================================================
 # Faults that the bench must catch
 # ======================================================================

@@ -52,9 +52,11 @@ Closed at this commit:
   floorplan check, run by CI with `signoff run --early`.
 - Every stage to GDS (backend_2): global route without overflow, detailed
   route with no violation after eight iterations and an access point for
-  every pin (review finding 9), no antenna violation, final database and
-  GDS.
-- Sign-off on the final database: placement, macros, grid, routing,
+  every pin (review finding 9), no antenna violation, final database,
+  GDS and hand-off views (`make views`: LEF, Liberty and SPEF for each
+  corner, netlist, SDC).
+- Sign-off on the final database: size, equivalence of the final and the
+  synthesised netlist, structure, placement, macros, grid, routing,
   corners, parasitics, SDC, constrained, exceptions, DRC and LVS pass;
   antenna is not applicable in this kit. DRC ran on 93 of the die's 462
   windows, and its 55,233 markers lie in 17 rules that stock blocks break
@@ -95,10 +97,11 @@ under keys without a colon, the sign-off misses under their check names):
 - The timing ECO round (off by default) repaired setup to +0.3 ps and
   hold at FF to -8.1 ps on a copy of the routed database, but its
   incremental detailed route was stopped unfinished (`runs/backend_2.rst`).
-- Not yet run on this database: the
-  function and logic groups of sign-off (gate-level bench, equivalence,
-  structure, crossings), power and IR drop, and one `make signoff` from end
-  to end.
+- Crossings: the configuration lists no crossing scheme yet, so sign-off
+  finds 34,056 crossings without an entry (the reset synchronisers and 80
+  more groups).
+- Not yet run on this database: the gate-level bench, the RTL match,
+  power and IR drop, and one `make signoff` from end to end.
 
 ## Targets and results
 
