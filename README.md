@@ -28,7 +28,7 @@ a core of 409.104 x 103.680 um. Every figure below comes from that RTL: the
 placement from run placement_4, the clock tree from run backend_1, global
 and detailed route and the final database from run backend_2 (records in
 `runs/`), sign-off figures from `signoff run` with `--only` on that final
-database (timing, layout and deck groups), and the bench, coverage and
+database (timing, layout, deck and logic checks), and the bench, coverage and
 mutant figures from sign-off run func5 on the bench of this commit. The
 flow settings that made backend_2 are those of commit 5babdd3, which this
 commit keeps. `rxb` is one flat level with no hardened partition, so flat
