@@ -125,6 +125,8 @@ module rxb_cell_buffer
   logic [CHANNELS-1:0]                  head_written;
   logic [CHANNELS-1:0]                  open_to_queue;
   logic [CHANNELS-1:0]                  single_to_queue;
+  logic [1:0][CHANNELS-1:0]             open_to_queue_outcome;
+  logic [1:0][CHANNELS-1:0]             single_to_queue_outcome;
   descriptor_t [CHANNELS-1:0]           open_word;
   descriptor_t [CHANNELS-1:0]           single_word;
 
@@ -460,6 +462,12 @@ module rxb_cell_buffer
     assign single_to_queue[c] = select[c] ? g_outcome[1].queue_single : g_outcome[0].queue_single;
     assign release_open       = close_open && !open_to_queue[c];
 
+    // Queue pushes of both outcomes
+    for (genvar s = 0; s < 2; s++) begin : g_to_queue
+      assign open_to_queue_outcome[s][c]   = g_outcome[s].queue_open;
+      assign single_to_queue_outcome[s][c] = g_outcome[s].queue_single;
+    end
+
     always_ff @(posedge clk) begin
       if (rst) begin
         current_valid[c]      <= 1'b0;
@@ -690,10 +698,11 @@ module rxb_cell_buffer
     .clk            (clk),
     .rst            (rst),
     .scan_en        (scan_en),
-    .push_open      (open_to_queue),
+    .push_open      (open_to_queue_outcome),
     .open_word      (open_word),
-    .push_single    (single_to_queue),
+    .push_single    (single_to_queue_outcome),
     .single_word    (single_word),
+    .choice         (select),
     .pop            (memory_write),
     .head_valid     (queue_head_valid),
     .head_word      (queue_head_word),

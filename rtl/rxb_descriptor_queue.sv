@@ -12,11 +12,14 @@ module rxb_descriptor_queue
   input  logic                          rst,
   input  logic                          scan_en,
 
-  // Per channel, the closing packet first, then a one-cell packet
-  input  logic [CHANNELS-1:0]           push_open,
+  // Per channel, the closing packet first, then a one-cell packet. Each
+  // push flag comes for both outcomes of the late refill choice, and
+  // choice picks one for each channel.
+  input  logic [1:0][CHANNELS-1:0]      push_open,
   input  descriptor_t [CHANNELS-1:0]    open_word,
-  input  logic [CHANNELS-1:0]           push_single,
+  input  logic [1:0][CHANNELS-1:0]      push_single,
   input  descriptor_t [CHANNELS-1:0]    single_word,
+  input  logic [CHANNELS-1:0]           choice,
 
   // Head, written to the memory when pop is high
   input  logic                          pop,
@@ -31,45 +34,65 @@ module rxb_descriptor_queue
   logic [INDEX_BITS-1:0]             head;
   logic [ENTRIES-1:0]                tail;
   logic [INDEX_BITS:0]               count;
-  logic                              push_first;
-  logic                              push_second;
+  logic [CHANNELS-1:0]               push_open_chosen;
+  logic [CHANNELS-1:0]               push_single_chosen;
+  logic [CHANNELS-1:0]               pushing;
+  logic                              pick;
 
-  // Only one channel pushes in a cycle
-  assign push_first  = (push_open | push_single) != '0;
-  assign push_second = (push_open & push_single) != '0;
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_chosen
+    assign push_open_chosen[c]   = choice[c] ? push_open[1][c] : push_open[0][c];
+    assign push_single_chosen[c] = choice[c] ? push_single[1][c] : push_single[0][c];
+  end
+
+  // Only one channel pushes in a cycle, in either outcome, so the choice
+  // of that channel alone settles the number of pushes
+  assign pushing = push_open[0] | push_open[1] | push_single[0] | push_single[1];
+  assign pick    = (choice & pushing) != '0;
 
   // ====================================================================
   // Pointers
   // ====================================================================
 
-  // The count after the pop is formed for each number of pushes, which
-  // the late push flags pick
+  // Count and tail are formed for both outcomes of the choice, and for
+  // each number of pushes within an outcome, so that the late choice
+  // meets one AND-OR and the last mux only
   logic [INDEX_BITS:0]               count_none;
   logic [INDEX_BITS:0]               count_one;
   logic [INDEX_BITS:0]               count_two;
+  logic [INDEX_BITS:0]               count_after [2];
+  logic [ENTRIES-1:0]                tail_after  [2];
 
   assign count_none = count - (INDEX_BITS+1)'(pop);
   assign count_one  = count_none + 1'b1;
   assign count_two  = count_none + (INDEX_BITS+1)'(2);
 
+  for (genvar s = 0; s < 2; s++) begin : g_outcome
+    logic push_first;
+    logic push_second;
+
+    assign push_first  = (push_open[s] | push_single[s]) != '0;
+    assign push_second = (push_open[s] & push_single[s]) != '0;
+
+    // Written as AND-OR: in mux form, synthesis rebuilt these selects
+    // into a deeper path behind the late choice. The tail is one-hot, so
+    // that the push flags meet no compare.
+    assign count_after[s] = ({(INDEX_BITS+1){push_second}} & count_two)
+                          | ({(INDEX_BITS+1){push_first && !push_second}} & count_one)
+                          | ({(INDEX_BITS+1){!push_first}} & count_none);
+    assign tail_after[s]  = ({ENTRIES{push_second}} & {tail[ENTRIES-3:0], tail[ENTRIES-1:ENTRIES-2]})
+                          | ({ENTRIES{push_first && !push_second}} & {tail[ENTRIES-2:0], tail[ENTRIES-1]})
+                          | ({ENTRIES{!push_first}} & tail);
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       head  <= '0;
       count <= '0;
+      tail  <= ENTRIES'(1);
     end else begin
       head  <= head + INDEX_BITS'(pop);
-      count <= push_second ? count_two : (push_first ? count_one : count_none);
-    end
-  end
-
-  // The tail is one-hot, so that the late push flags meet no compare
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      tail <= ENTRIES'(1);
-    end else if (push_second) begin
-      tail <= {tail[ENTRIES-3:0], tail[ENTRIES-1:ENTRIES-2]};
-    end else if (push_first) begin
-      tail <= {tail[ENTRIES-2:0], tail[ENTRIES-1]};
+      count <= ({(INDEX_BITS+1){pick}} & count_after[1]) | ({(INDEX_BITS+1){!pick}} & count_after[0]);
+      tail  <= ({ENTRIES{pick}} & tail_after[1]) | ({ENTRIES{!pick}} & tail_after[0]);
     end
   end
 
@@ -92,8 +115,8 @@ module rxb_descriptor_queue
     assign at_tail_plus = tail[(e + ENTRIES - 1) % ENTRIES];
 
     for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
-      assign take_open[c]   = push_open[c] && at_tail;
-      assign take_single[c] = push_single[c] && (push_open[c] ? at_tail_plus : at_tail);
+      assign take_open[c]   = push_open_chosen[c] && at_tail;
+      assign take_single[c] = push_single_chosen[c] && (push_open_chosen[c] ? at_tail_plus : at_tail);
     end
 
     always_comb begin
