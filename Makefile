@@ -42,8 +42,8 @@ EARLY_CONFIG   = <(sed '/^\# Settings below this line/,$$d' flow/config.mk)
 SYNTH_INPUTS   = $(RTL_FILES) $(EARLY_CONFIG) flow/rxb_flow.sdc constraints/rxb_func.sdc
 FLOOR_INPUTS   = flow/floorplan_size.tcl flow/floorplan.tcl flow/pins.tcl \
                  flow/floorplan_post.tcl flow/floorplan_report.tcl flow/pdn.tcl $(wildcard flow/scan_replace.tcl)
-PLACE_INPUTS   = flow/place_skip_io_post.tcl flow/place_report.tcl \
-                 $(wildcard flow/scan_stitch.tcl)
+PLACE_INPUTS   = flow/place_skip_io_post.tcl flow/place_report.tcl flow/place_repair.tcl \
+                 flow/cts_repair.tcl $(wildcard flow/scan_stitch.tcl)
 # The clock tree hashes config.mk up to the routing settings, which it
 # does not read.
 CTS_CONFIG     = <(sed '/^\# Settings below this line are read by routing/,$$d' flow/config.mk)
@@ -112,6 +112,10 @@ place: floorplan
 	  $(ORFS) clean_place; \
 	  source $(FLOW_BUILD)/floorplan_size.sh; \
 	  $(ORFS) DIE_AREA="$$DIE_AREA" CORE_AREA="$$CORE_AREA" do-place; \
+	  $(ORFS) RXB_REPORT_OUT=$(FLOW_BUILD)/place_before run \
+	    RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl > $(FLOW_BUILD)/place_before_report.log 2>&1; \
+	  $(ORFS) RUN_LOG_NAME_STEM=3_6_place_repair run \
+	    RUN_SCRIPT=$(CURDIR)/flow/place_repair.tcl > $(FLOW_BUILD)/place_repair.log 2>&1 || exit 1; \
 	  $(ORFS) RXB_REPORT_OUT=$(FLOW_BUILD)/place run \
 	    RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl > $(FLOW_BUILD)/place_report.log 2>&1; \
 	  $(call stamp_write,place); \

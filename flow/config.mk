@@ -85,6 +85,12 @@ export GPL_TIMING_DRIVEN       = 1
 export GPL_ROUTABILITY_DRIVEN  = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(RXB_FLOW)/place_skip_io_post.tcl
 
+# Bounds on the setup repair of the placed design (place_repair.tcl),
+# whose clocks are still ideal: iterations, and the share of violating
+# endpoints beyond the worst that it repairs
+export RXB_PLACE_SETUP_ITERATIONS = 400
+export RXB_PLACE_TNS_PERCENT   = 5
+
 # The placed report stands in for the stock metrics, which take about
 # half a minute a stage.
 export SKIP_REPORT_METRICS     = 1
@@ -121,6 +127,15 @@ export RXB_CLOCK_LAYER         = M5
 export CTS_BUF_LIST            = BUFx12f_ASAP7_75t_SL
 export RXB_MACRO_CLOCK_BUF     = BUFx16f_ASAP7_75t_SL
 
+# CTS_ARGS replaces the flags that the stock step builds, so they are
+# repeated here. Obstruction-aware placement moved branch buffers to the
+# far side of the banks, up to 85 um from their leaves. Clusters of at
+# most 16 registers within 20 um give the north register tree a fourth
+# level, where three levels left 90 um nets of 21 leaf buffers.
+export CTS_ARGS                = -sink_clustering_enable -repair_clock_nets \
+                                 -buf_list $(CTS_BUF_LIST) -no_obstruction_aware \
+                                 -sink_clustering_size 16 -sink_clustering_max_diameter 20
+
 # Repair fixes the worst paths of every group and 5% of the other
 # violating endpoints. At a quarter, setup repair after the tree had not
 # ended after 20 minutes at this size.
@@ -150,6 +165,11 @@ export POST_GLOBAL_ROUTE_TCL   = $(RXB_FLOW)/route_post_grt.tcl
 # edges and under the north pins, and with none above M4 the route of
 # placement_4 ended without overflow.
 export RXB_LAYER_ADJUSTMENT    = M2 0.40 M3 0.25 M4 0.10 M5 0.00 M6 0.00 M7 0.00
+
+# BUFx2 cells ahead of the clk_apb mux's scan input, which delay that
+# tree in shift mode alone (route_pre_grt.tcl). The count is set from the
+# built tree's shift-mode arrivals at SS, TT and FF.
+export RXB_SHIFT_BALANCE       = 0
 
 # ======================================================================
 # Finishing

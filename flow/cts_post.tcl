@@ -1,6 +1,7 @@
 # ----------------------------------------------------------------------
 # cts_post.tcl
-# Macro clock pins, port budgets and repair after the tree
+# Macro clock pins, scan_mode buffers, port budgets and repair after
+# the tree
 # ----------------------------------------------------------------------
 
 source $::env(RXB_FLOW)/cts_repair.tcl
@@ -50,6 +51,12 @@ foreach record $::rxb_macro_clocks {
   utl::report "cts_post: $inst_name/$pin_name by clkbuf_macro_$count from [$parent getName]"
   incr count
 }
+
+# ======================================================================
+# scan_mode buffering
+# ======================================================================
+
+rxb_buffer_scan_mode
 
 detailed_placement
 estimate_parasitics -placement

@@ -52,83 +52,6 @@ remove_fillers
 global_route -start_incremental
 
 # ----------------------------------------------------------------------
-# scan_mode: the port drives 35 loads across the core unbuffered, since
-# port buffering skips an input under case analysis; sign-off read over
-# 2 ns of slew on it at SS (run backend_2). Loads are taken in groups
-# along x, each behind a buffer at its centroid, and the port drives
-# those through one strong buffer.
-# ----------------------------------------------------------------------
-# Centre in microns of {name x y} items in database units
-proc rxb_centroid {items} {
-  set dbu [[ord::get_db_block] getDefUnits]
-  set x 0
-  set y 0
-  foreach item $items {
-    set x [expr {$x + [lindex $item 1]}]
-    set y [expr {$y + [lindex $item 2]}]
-  }
-  list [expr {double($x) / [llength $items] / $dbu}] [expr {double($y) / [llength $items] / $dbu}]
-}
-
-proc rxb_buffer_scan_mode {} {
-  set bterm [[ord::get_db_block] findBTerm scan_mode]
-  set net [get_nets [[$bterm getNet] getName]]
-  set loads {}
-  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-    set iterm [sta::sta_to_db_pin $pin]
-    lassign [$iterm getAvgXY] ok x y
-    lappend loads [list $pin $x $y]
-  }
-  set loads [lsort -integer -index 1 $loads]
-  set size  [expr {max(1, int(ceil([llength $loads] / 5.0)))}]
-  set index 0
-  for {set first 0} {$first < [llength $loads]} {incr first $size} {
-    set group [lrange $loads $first [expr {$first + $size - 1}]]
-    lassign [rxb_centroid $group] x y
-    insert_buffer -net $net -load_pins [lmap load $group { lindex $load 0 }] \
-      -buffer_cell BUFx4f_ASAP7_75t_R -location [list $x $y] \
-      -buffer_name rxb_scan_mode_leaf_$index -net_name rxb_scan_mode_leaf_$index
-    incr index
-  }
-  insert_buffer -net $net -buffer_cell BUFx12f_ASAP7_75t_R \
-    -buffer_name rxb_scan_mode_root -net_name rxb_scan_mode_root
-  utl::report "eco: scan_mode buffered, [llength $loads] loads in $index groups"
-}
-
-# ----------------------------------------------------------------------
-# Shift-mode balance of the register interface tree: in shift mode
-# scan_clk reaches the clk_apb tree through its mux straight from the
-# port buffer, while the core trees sit behind longer balancing. Sign-off
-# read the clk_apb tree's median sink 231/185/161 ps ahead of the core
-# trees' at SS/TT/FF (run backend_2), and hold missed by up to 240 ps on
-# register-to-core paths that only shift mode times. BUFx2 cells ahead
-# of the mux's scan input delay that tree in shift mode alone; the
-# functional input of the mux is untouched. Ten of them (272/180/128 ps
-# unloaded) moved the tree's median by only 181/99/55 ps in a trial
-# (eco2), since the mux then sees a sharp edge in place of the port
-# buffer's long net; thirteen leave it about 47 ps late at SS and 35 ps
-# early at FF against the core trees' mean.
-# ----------------------------------------------------------------------
-proc rxb_shift_balance {count} {
-  set name u_clock_mux_apb.u_select
-  set inst [[ord::get_db_block] findInst $name]
-  if {$inst eq "NULL"} {
-    utl::error FLW 901 "eco: no instance $name"
-  }
-  set dbu [[ord::get_db_block] getDefUnits]
-  lassign [[$inst findITerm B1] getAvgXY] ok x y
-  # Each buffer goes between the last one and the pin, so the first
-  # stands furthest from the mux.
-  for {set i 0} {$i < $count} {incr i} {
-    set pin [get_pins $name/B1]
-    insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin \
-      -buffer_cell BUFx2_ASAP7_75t_R -location [list [expr {double($x) / $dbu - 1.0 - 0.5 * ($count - 1 - $i)}] [expr {double($y) / $dbu}]] \
-      -buffer_name rxb_shift_delay_$i -net_name rxb_shift_delay_$i
-  }
-  utl::report "eco: $count buffers ahead of $name/B1"
-}
-
-# ----------------------------------------------------------------------
 # Clock leaves: sign-off read clock slew up to 244.7 ps at TT against
 # 60 ps at 576 register clock pins (run backend_2), on leaf nets of the
 # gated prefetch trees whose few sinks lie up to 87 um apart. Each leaf
@@ -208,8 +131,8 @@ proc rxb_mend_hold {count} {
   utl::report "eco: $mended hold endpoints mended with a delay cell"
 }
 
-rxb_buffer_scan_mode
-rxb_shift_balance 13
+# scan_mode buffering and the shift-mode balance are made before routing
+# (cts_post.tcl, route_pre_grt.tcl).
 rxb_split_clock_leaves 60
 
 # Slew and capacitance on the extracted parasitics: sign-off read 358

@@ -48,6 +48,36 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8  -of
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 23.04 -offset 6.0
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 30.24 -offset 6.0
 
+# Descriptor memories. Each draws about 3 mW from its Liberty view plus
+# the 1 mW of the plan over 88 um2, some 30 times the core's mean
+# density, and sign-off read its worst drop there: 3.55% on VDD at the
+# memory of pipe 0 (make signoff at 00e7134, run backend_2), the cells
+# beside it 2.1%. Six more M5 straps of each net, interleaved with the
+# mesh's, two more M7 and two more M6 straps cross each memory, so that
+# its M4 stripes reach the mesh through more vias and shorter M5 runs.
+# An own drop estimate of the grid alone, each memory at 4 mW and each
+# bank at 8 mW, read 24.1 mV at the memory with the plain grid and
+# 11.4 mV with these straps (run grid_trials_1). The straps run
+# the core's full height or width, as the core grid's do.
+set core_box [[ord::get_db_block] getCoreArea]
+set dbu      [[ord::get_db_block] getDefUnits]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram7_64x28"} continue
+  set box [$inst getBBox]
+  set x0  [expr {double([$box xMin] - [$core_box xMin]) / $dbu}]
+  set y0  [expr {double([$box yMin] - [$core_box yMin]) / $dbu}]
+  foreach shift {1.35 4.05} {
+    set offset [expr {floor(($x0 - 0.3 - $shift) / 5.4) * 5.4 + 0.3 + $shift}]
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 \
+      -offset $offset -number_of_straps 3
+  }
+  set offset [expr {floor(($x0 - 3.0 - 5.4) / 10.8) * 10.8 + 3.0 + 5.4}]
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 \
+    -offset $offset -number_of_straps 2
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 \
+    -offset [expr {$y0 + 0.6}] -number_of_straps 2
+}
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

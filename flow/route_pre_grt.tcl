@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # route_pre_grt.tcl
-# Layer capacities and repair before global routing
+# Layer capacities, shift-mode balance and repair before global routing
 # ----------------------------------------------------------------------
 
 source $::env(RXB_FLOW)/cts_repair.tcl
@@ -16,8 +16,26 @@ foreach {layer adjustment} $::env(RXB_LAYER_ADJUSTMENT) {
 }
 
 # ======================================================================
+# Shift-mode balance
+# ======================================================================
+
+# Delay ahead of the clk_apb mux's scan input (cts_repair.tcl); the count
+# follows the built tree's shift-mode arrivals.
+if {$::env(RXB_SHIFT_BALANCE) > 0} {
+  rxb_shift_balance $::env(RXB_SHIFT_BALANCE)
+  detailed_placement
+}
+
+# ======================================================================
 # Repair
 # ======================================================================
+
+# Sign-off read 358 slew misses at SS on routed nets of weak drivers (run
+# backend_2): global-route repair keeps a margin of 10% on slew and
+# capacitance. Set here, since the placement stage reads the same
+# variables.
+set ::env(SLEW_MARGIN) 10
+set ::env(CAP_MARGIN)  10
 
 # The stock step repairs setup and hold in one call, with the HB delay
 # cells still barred. Its helper takes the same setup-then-hold sequence
