@@ -37,7 +37,7 @@ module rxb_descriptor_queue
   logic [CHANNELS-1:0]               push_open_chosen;
   logic [CHANNELS-1:0]               push_single_chosen;
   logic [CHANNELS-1:0]               pushing;
-  logic                              pick;
+  (* keep *) logic                   pick;
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_chosen
     assign push_open_chosen[c]   = choice[c] ? push_open[1][c] : push_open[0][c];
@@ -55,12 +55,15 @@ module rxb_descriptor_queue
 
   // Count and tail are formed for both outcomes of the choice, and for
   // each number of pushes within an outcome, so that the late choice
-  // meets one AND-OR and the last mux only
+  // meets one AND-OR and the last mux only. The pick and both outcomes
+  // are kept as nets: without that, synthesis merged them and left eight
+  // gates behind the choice (815 ps into count[2] at SS before placement,
+  // 759 ps with the nets kept).
   logic [INDEX_BITS:0]               count_none;
   logic [INDEX_BITS:0]               count_one;
   logic [INDEX_BITS:0]               count_two;
-  logic [INDEX_BITS:0]               count_after [2];
-  logic [ENTRIES-1:0]                tail_after  [2];
+  (* keep *) logic [INDEX_BITS:0]    count_after [2];
+  (* keep *) logic [ENTRIES-1:0]     tail_after  [2];
 
   assign count_none = count - (INDEX_BITS+1)'(pop);
   assign count_one  = count_none + 1'b1;
