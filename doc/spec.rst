@@ -668,10 +668,24 @@ including depth 2, where the refill decision uses the same cycle's pop
 11 RTL freeze
 =============
 
-The RTL is frozen at commit 9da6bed. Its outline, set by 53% utilisation in
-run placement_4, is a die of 413.424 x 108.000 um and a core of
-409.104 x 103.680 um, with 72,509 placed standard cells. At that commit the
-bench reaches 100% of the RTL's lines and branches, and the mutant draws
-of sign-off are caught (30 of 30 over all modules, 18 of 20 in control
-logic). A later change to ``rtl/`` needs a reason from a report, a review
-or a failing test, given in its commit message.
+The RTL was frozen at commit 9da6bed. Two changes have been made since,
+both for placed timing and both in the descriptor queue. Run placement_4
+read -50.2 ps at SS before repair against about -47 ps, on the path from
+the refill-in-flight flag through the late refill choice into the queue's
+count. In commit 84225e2 the queue takes its push flags for both outcomes
+of that choice, with the choice itself, and forms count and tail for
+each outcome, so that the choice drives only their last AND-OR; the
+netlist it synthesises is the one placed twice in run placement_5. In
+commit e30aaf5 the pick and both outcomes of count and tail are kept as
+nets (a synthesis attribute, with no change of function): synthesis had
+merged the last AND-OR into the outcome logic and left eight gates behind
+the choice, and one placement of that netlist read -83.8 ps on the cone
+(run backend_3).
+
+The outline, set by 53% utilisation in run placement_4, is a die of
+413.424 x 108.000 um and a core of 409.104 x 103.680 um, with 72,509
+placed standard cells. At all three commits the bench reaches 100% of
+the RTL's lines and branches, and the mutant draws of sign-off are caught
+(30 of 30 over all modules, 18 of 20 in control logic). A later change
+to ``rtl/`` needs a reason from a report, a review or a failing test,
+given in its commit message.

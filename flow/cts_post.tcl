@@ -52,10 +52,15 @@ foreach record $::rxb_macro_clocks {
   incr count
 }
 
+detailed_placement
+estimate_parasitics -placement
+
 # ======================================================================
 # scan_mode buffering
 # ======================================================================
 
+# insert_buffer needs parasitics that match the netlist, hence the
+# estimate above.
 rxb_buffer_scan_mode
 
 detailed_placement

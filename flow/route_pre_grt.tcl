@@ -21,7 +21,9 @@ foreach {layer adjustment} $::env(RXB_LAYER_ADJUSTMENT) {
 
 # Delay ahead of the clk_apb mux's scan input (cts_repair.tcl); the count
 # follows the built tree's shift-mode arrivals.
+# insert_buffer needs parasitics that match the netlist.
 if {$::env(RXB_SHIFT_BALANCE) > 0} {
+  estimate_parasitics -placement
   rxb_shift_balance $::env(RXB_SHIFT_BALANCE)
   detailed_placement
 }
