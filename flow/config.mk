@@ -167,9 +167,14 @@ export POST_GLOBAL_ROUTE_TCL   = $(RXB_FLOW)/route_post_grt.tcl
 export RXB_LAYER_ADJUSTMENT    = M2 0.40 M3 0.25 M4 0.10 M5 0.00 M6 0.00 M7 0.00
 
 # BUFx2 cells ahead of the clk_apb mux's scan input, which delay that
-# tree in shift mode alone (route_pre_grt.tcl). The count is set from the
-# built tree's shift-mode arrivals at SS, TT and FF.
-export RXB_SHIFT_BALANCE       = 0
+# tree in shift mode alone (route_pre_grt.tcl). On the tree of backend_3,
+# with placement parasitics, the clk_apb tree's median sink arrives
+# 63/48/39 ps before the core trees' at SS/TT/FF. On backend_2 the same
+# estimate read 110/80/64 ps and sign-off's extraction 231/185/161 ps, so
+# about 133/110/98 ps are expected after routing. Ten BUFx2 moved the
+# tree by 181/99/55 ps there (run eco_1, trial eco2); nine leave it about
+# 30 ps late at SS and 20 and 50 ps early at TT and FF.
+export RXB_SHIFT_BALANCE       = 9
 
 # ======================================================================
 # Finishing

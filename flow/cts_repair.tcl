@@ -149,14 +149,20 @@ proc rxb_shift_balance {count} {
   if {$inst eq "NULL"} {
     utl::error FLW 901 "no instance $name"
   }
-  set dbu [[ord::get_db_block] getDefUnits]
+  set dbu  [[ord::get_db_block] getDefUnits]
+  set core [[ord::get_db_block] getCoreArea]
   lassign [[$inst findITerm B1] getAvgXY] ok x y
+  # The row of buffers runs from the mux towards the core's middle, so
+  # that a mux at the core's edge keeps them inside it.
+  set step [expr {$x < [$core xCenter] ? 0.5 : -0.5}]
+  set y    [expr {min(max($y, [$core yMin] + $dbu), [$core yMax] - $dbu)}]
   # Each buffer goes between the last one and the pin, so the first
   # stands furthest from the mux.
   for {set i 0} {$i < $count} {incr i} {
     set pin [get_pins $name/B1]
+    set location [list [expr {double($x) / $dbu + $step * (2 + $count - 1 - $i)}] [expr {double($y) / $dbu}]]
     insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin \
-      -buffer_cell BUFx2_ASAP7_75t_R -location [list [expr {double($x) / $dbu - 1.0 - 0.5 * ($count - 1 - $i)}] [expr {double($y) / $dbu}]] \
+      -buffer_cell BUFx2_ASAP7_75t_R -location $location \
       -buffer_name rxb_shift_delay_$i -net_name rxb_shift_delay_$i
   }
   utl::report "$count buffers ahead of $name/B1"
