@@ -52,6 +52,15 @@ took the core grid's straps off those layers over the macro, and left the
 south memories' grid an island without a path to M8 (PSM-0069 with M7
 stripes); it was dropped.
 
+A second estimate took the cells too: OpenROAD's drop analysis on the
+clock-tree database, with placement parasitics, the typical corner and
+the timer's power at an input activity of 0.05 (113 mW with the macros
+at 8 and 4 mW, against sign-off's 111.0 mW). On backend_2's tree, with
+the old grid, it read 32.9 mV (4.7%) at the memory of pipe 0, where
+sign-off read 24.8 mV on the routed database, so this estimate runs about
+a third high. On the tree of run backend_3 (run a), with the new grid, it
+read 15.7 mV (2.2%), still at that memory.
+
 4 Outcome
 =========
 
