@@ -61,8 +61,8 @@ to -1.3 ps by 18 threshold-voltage swaps.
 
 Run b repeated itself exactly: the same netlist placed again on 4
 threads in the same clone gave the same database at every placement step
-(equal checksums), so the spread seen between runs comes with 8 threads
-or with a change of inputs, not from one run to the next at 4 threads.
+(equal checksums). Runs a and b differ in thread count and clone, and
+land 7.3 ps apart before repair.
 
 3 Clock tree (run a)
 ====================
@@ -101,6 +101,15 @@ sink now arrives 63, 48 and 39 ps before the core trees' at SS, TT and FF
 (110, 80 and 64 ps on backend_1's tree). ``RXB_SHIFT_BALANCE`` was set to
 nine from these figures (``flow/config.mk`` gives the reasoning).
 
+A later probe routed each tree database globally in a session of its own
+and read the same medians on global-route parasitics, without the nine
+buffers. Backend_1's tree read 284 and 185 ps at SS and FF there, where
+sign-off's extraction of backend_2 read 231 and 161 ps; this tree reads
+182 and 107 ps, which the same ratio puts at about 148 and 93 ps after
+routing. With the nine buffers (181/99/55 ps for ten in run eco_1) the
+tree should then arrive about 15 ps late at SS and 44 ps early at FF.
+These are estimates; no extraction of this tree exists yet.
+
 4 Restart from placement (run c)
 ================================
 
@@ -109,9 +118,71 @@ buffers ran off the die west of the mux. The fix in the shared hook
 library (``flow/cts_repair.tcl``) also changed an input of the placement
 and clock-tree stages, whose hashes include that file, so ``make grt``
 placed, built the tree and repaired again from synthesis's netlist (run
-c, 8 threads, as run a).
+c, 8 threads, as run a). Run c gave run a's database at every placement
+step (equal checksums) and the same placed figures, so placement at 8
+threads repeats here too.
 
 5 Global route
 ==============
 
-(pending)
+``make grt`` (8 threads, 55 minutes) put the nine shift-balance buffers
+ahead of the ``clk_apb`` mux's scan input, routed globally, repaired slew
+and capacitance with 10% margins (69 buffers on 44 nets), setup (670
+endpoints at first) and hold (334 buffers), and routed the changes
+again. The first route needed ten extra iterations to clear its overflow
+(backend_2 needed none); it ended, like every later pass, with none::
+
+    M2   663150  267275  40.30%  0 / 0 / 0
+    M3  1128724  350566  31.06%  0 / 0 / 0
+    M4   987864  274213  27.76%  0 / 0 / 0
+    M5  1293517  170728  13.20%  0 / 0 / 0
+    M6  1125347  346277  30.77%  0 / 0 / 0
+    M7  1059878   11304   1.07%  0 / 0 / 0
+    route_post_grt: WC setup worst     -4.9 ps, total       -8.4 ps
+    route_post_grt: WC hold  worst      5.7 ps, total        0.0 ps
+    route_post_grt: TC hold  worst      9.7 ps, total        0.0 ps
+    route_post_grt: BC hold  worst      0.7 ps, total        0.0 ps
+
+Wire length fell from 1,032,752 um to 969,439 um. The stage's report
+(``make report STAGE=grt``, global-route parasitics at SS) against
+backend_2's global route:
+
+==================== ============= =============
+Figure               backend_2     backend_3
+                     global route  global route
+==================== ============= =============
+clk_n insertion ps   495.9         393.7
+clk_n skew ps        153.0         121.5
+clk_s insertion ps   471.9         352.1
+clk_s skew ps        136.3         93.0
+Median difference ps 30.8          28.7
+Setup WC ps          -68.9         -4.9
+Hold FF ps           -46.6         +0.7
+Cells                87,150        85,328
+Hold buffers %       9.46          8.27
+SLVT %               8.5           8.6
+==================== ============= =============
+
+Setup and hold are met within 5 ps at every corner of the flow's timing,
+the hold buffers are under 9%, and insertion comes down by about 100 ps
+on both core clocks. On these parasitics insertion still misses 350 ps
+(by 43.7 ps on ``clk_n`` and 2.1 ps on ``clk_s``), skew misses 80 ps on
+both, and the core medians stand 28.7 ps apart against 25. In backend_2
+the routed, extracted figures came out worse again than at global route
+(``clk_n`` 492.6 ps and 170.4 ps of skew at SS), so the clock targets are
+expected to stay open after routing.
+
+6 Outcome
+=========
+
+The present RTL meets the placed aim before any repair on both of its
+placements, and the flow reaches global route with setup and hold met
+in its own timing. Not yet run: detailed route, final stage, extraction,
+the project's checks and sign-off on this database, and so the drop,
+slew and shift-mode figures that sign-off would give. The stages up to
+global route stand in ``build/`` under their hashes, so ``make route``
+starts from them.
+
+Report excerpts of each stage are in ``backend_3_excerpts.txt``, and the
+placed picture, with the M2-to-M5 via stacks of the denser straps at the
+descriptor memories, in ``backend_3_placed.png``.

@@ -41,6 +41,12 @@ signoff_1   signoff      -132.8    -4.91     -240.2     --        0     12,744.4
 placement_5 place        -31.1     -0.21     not run    0.172     --    --             9da6bed, second run
 placement_5 place        -37.2     -1.78     not run    0.167     --    --             queue candidate
 placement_5 place        -19.5     -0.14     not run    see rec.  --    --             queue candidate, again
+backend_3   place        -83.8     -3.69     not run    see rec.  --    --             84225e2
+backend_3   place a      -25.7     -0.74     not run    see rec.  --    10,971.0       e30aaf5, 8 threads
+backend_3   place b      -18.4     -0.37     not run    0.157     --    11,007.2       e30aaf5, 4 threads
+backend_3   place repair -1.3      -0.005    not run    --        --    10,971.0       e30aaf5, run a
+backend_3   cts, repair  -3.3      -0.02     +7.2       --        --    12,393.6       e30aaf5, estimated
+backend_3   global route -4.9      -0.008    +0.7       0         --    12,579.6       e30aaf5, repaired
 =========== ============ ========= ========= ========== ========= ===== ============== ========================
 
 2 Records
@@ -65,3 +71,8 @@ placement_5 place        -19.5     -0.14     not run    see rec.  --    --      
   runs of one netlist.
 * signoff_1.rst: the first end-to-end ``make signoff``, its verdict and
   misses (excerpts in signoff_1_excerpts.txt, figures in signoff.csv).
+* grid_trials_1.rst: power-grid variants against the drop at the
+  descriptor memories, and the chosen straps.
+* backend_3.rst: the placements of the changed RTL, its placed setup
+  repair, the tree of trial t10 and the global route (excerpts in
+  backend_3_excerpts.txt, placed picture backend_3_placed.png).
