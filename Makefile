@@ -225,6 +225,8 @@ VIEW_CORNERS   := WC TC BC
 # One session a corner: with several corners loaded, every view gets the
 # slow corner's clock-to-output. The views read the final SDC without its
 # driving cells, which write_timing_model would count into every arc.
+# The platform's extraction rules are for one corner, so there is one
+# SPEF, rxb.spef, for all three.
 views: final
 	@$(call inputs_hash,$(STAMPS)/final flow/views.tcl); \
 	if $(call stamp_current,$(VIEWS)/rxb.lef,views); then \
@@ -236,9 +238,10 @@ views: final
 	  for corner in $(VIEW_CORNERS); do \
 	    $(ORFS) CORNERS=$$corner RXB_VIEW_CORNER=$$corner RXB_VIEWS=$(VIEWS) \
 	      RXB_VIEW_SDC=$(BACKEND)/views/rxb_views.sdc RUN_LOG_NAME_STEM=views_$$corner run \
-	      RUN_SCRIPT=$(CURDIR)/flow/views.tcl > $(BACKEND)/views/views_$$corner.log 2>&1; \
-	    cp $(RESULTS)/6_final.spef $(VIEWS)/rxb_$$corner.spef; \
+	      RUN_SCRIPT=$(CURDIR)/flow/views.tcl > $(BACKEND)/views/views_$$corner.log 2>&1 \
+	      || { echo "views: corner $$corner failed, see $(BACKEND)/views/views_$$corner.log" >&2; exit 1; }; \
 	  done; \
+	  cp $(RESULTS)/6_final.spef $(VIEWS)/rxb.spef; \
 	  cp $(RESULTS)/6_final.gds $(VIEWS)/rxb.gds; \
 	  cp $(RESULTS)/6_final.v $(VIEWS)/rxb.v; \
 	  cp $(RESULTS)/6_final.sdc $(VIEWS)/rxb.sdc; \
