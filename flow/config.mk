@@ -185,8 +185,13 @@ export POST_GLOBAL_ROUTE_TCL   = $(RXB_FLOW)/route_post_grt.tcl
 # pass left 10,056 end-of-line and 2,745 short markers there, so M2 keeps
 # 0.40. Reserves on M4 to M7 left overflowing cells at the banks' pin
 # edges and under the north pins, and with none above M4 the route of
-# placement_4 ended without overflow.
-export RXB_LAYER_ADJUSTMENT    = M2 0.40 M3 0.25 M4 0.10 M5 0.00 M6 0.00 M7 0.00
+# placement_4 ended without overflow. The detailed route of backend_4 at
+# 0.40 and 0.25 took 63 and 72 minutes for its first two passes, most
+# markers on M2, with M5 at 12.7% and M7 at 0.8% of capacity. At 0.60 on
+# M2 and 0.45 on M3 (trial l1, runs/clock_trials_2.rst) a third of M2's
+# demand and a fifth of M3's moved up to M4 and M5, with no overflow and
+# 1.9% more wire.
+export RXB_LAYER_ADJUSTMENT    = M2 0.60 M3 0.45 M4 0.10 M5 0.00 M6 0.00 M7 0.00
 
 # Clock nets are routed on these layers alone
 export RXB_CLOCK_ROUTING_LAYERS = M5-M7
