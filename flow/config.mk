@@ -189,9 +189,13 @@ export POST_GLOBAL_ROUTE_TCL   = $(RXB_FLOW)/route_post_grt.tcl
 # 0.40 and 0.25 took 63 and 72 minutes for its first two passes, most
 # markers on M2, with M5 at 12.7% and M7 at 0.8% of capacity. At 0.60 on
 # M2 and 0.45 on M3 (trial l1, runs/clock_trials_2.rst) a third of M2's
-# demand and a fifth of M3's moved up to M4 and M5, with no overflow and
-# 1.9% more wire.
-export RXB_LAYER_ADJUSTMENT    = M2 0.60 M3 0.45 M4 0.10 M5 0.00 M6 0.00 M7 0.00
+# demand and a fifth of M3's moved up to M4 and M5, with no overflow; but
+# the first detailed pass on that route took the same work (10.6 against
+# 10.1 CPU hours) and left as many markers (35,913 against 36,765), fewer
+# on M2 and more on M5 and M6 (runs/route_trials_1.rst), and on the
+# placement of backend_5 the global route needed over 20 extra
+# iterations. The reserves stay at 0.40 and 0.25.
+export RXB_LAYER_ADJUSTMENT    = M2 0.40 M3 0.25 M4 0.10 M5 0.00 M6 0.00 M7 0.00
 
 # Clock nets are routed on these layers alone
 export RXB_CLOCK_ROUTING_LAYERS = M5-M7
