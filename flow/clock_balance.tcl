@@ -51,6 +51,7 @@ proc rxb_balance_medians {} {
   dict for {branch values} $latencies {
     dict set medians $branch [rxb_median $values]
   }
+  set ::rxb_balance_latencies $latencies
   return $medians
 }
 
@@ -80,6 +81,40 @@ proc rxb_balance_pad {inst_name count} {
   }
 }
 
+# The tree builder starts the tree of every listed net with a root buffer
+# beside the net's driver: below a tap it drove two branch buffers, and
+# below a clock gate the four leaf buffers of a group of about 28
+# registers (clock trials 3). Each such root buffer whose input net has
+# no other load is taken out, and the tap or gate drives the root's
+# loads itself, one stage fewer on every branch.
+proc rxb_remove_root_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_0_* [$inst getName]]} continue
+    set input [rxb_input_net $inst]
+    if {$input eq "NULL" || [llength [$input getITerms]] != 2 || [llength [$input getBTerms]] > 0} continue
+    set driver [rxb_net_driver $input]
+    if {$driver eq "NULL"} continue
+    if {![regexp {^clk_[ns]_(tap|gate)_} [$driver getName]] && ![string match ICG* [[$driver getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} continue
+    set pin NULL
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isOutputSignal]} { set pin $iterm }
+    }
+    $pin disconnect
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $input
+    $pin connect $output
+    incr removed
+  }
+  utl::report "clock_balance: $removed tree root buffers below taps and gates removed"
+}
+
 proc rxb_clock_balance {} {
   global rxb_pad_index
   set rxb_pad_index 0
@@ -90,6 +125,13 @@ proc rxb_clock_balance {} {
   # Branches within each cell, then cells against the latest cell
   foreach pass {branch cell} {
     set medians [rxb_balance_medians]
+    # The latest branches set the target of the pass, and with it the
+    # insertion delay of every register
+    set order [lsort -real -decreasing -stride 2 -index 1 $medians]
+    foreach {branch median} [lrange $order 0 15] {
+      utl::report [format "clock_balance: %s pass, late branch %s median %.1f ps, %d registers" $pass $branch $median \
+        [llength [dict get $::rxb_balance_latencies $branch]]]
+    }
     set cells [dict create]
     dict for {branch median} $medians {
       set cell [rxb_balance_cell $branch]

@@ -144,6 +144,10 @@ export RXB_TRUNK_STEP          = 60
 export RXB_GATE_SPAN           = 40
 export RXB_GATE_GROUP_SPAN     = 15
 
+# Take out the root buffer that the tree builder puts below each tap and
+# clock gate (clock_balance.tcl)
+export RXB_REMOVE_ROOT_BUFFERS ?= 0
+
 # Delay buffer of the tap balance (clock_balance.tcl) and its delay at
 # SS (ps) ahead of a tree buffer
 export RXB_BALANCE_BUF         = BUFx4f_ASAP7_75t_SL

@@ -12,6 +12,9 @@ source $::env(RXB_FLOW)/cts_repair.tcl
 
 if {$::env(RXB_CLOCK_TRUNK)} {
   source $::env(RXB_FLOW)/clock_balance.tcl
+  if {$::env(RXB_REMOVE_ROOT_BUFFERS)} {
+    rxb_remove_root_buffers
+  }
   rxb_clock_balance
 }
 
