@@ -196,9 +196,12 @@ export POST_GLOBAL_ROUTE_TCL   = $(RXB_FLOW)/route_post_grt.tcl
 # demand and a fifth of M3's moved up to M4 and M5, with no overflow; but
 # the first detailed pass on that route took the same work (10.6 against
 # 10.1 CPU hours) and left as many markers (35,913 against 36,765), fewer
-# on M2 and more on M5 and M6 (runs/route_trials_1.rst), and on the
-# placement of backend_5 the global route needed over 20 extra
-# iterations. The reserves stay at 0.40 and 0.25.
+# on M2 and more on M5 and M6 (runs/route_trials_1.rst). The reserves
+# stay at 0.40 and 0.25. On the placement of backend_5 neither setting
+# converged: at 0.60 and 0.45 the route was stopped after 22 extra
+# iterations, and at 0.40 and 0.25 it ended after three rounds of 30 with
+# an overflow of 66 tracks, 61 of them on M6 over a bank of pipe 2
+# (runs/backend_5.rst).
 export RXB_LAYER_ADJUSTMENT    = M2 0.40 M3 0.25 M4 0.10 M5 0.00 M6 0.00 M7 0.00
 
 # Clock nets are routed on these layers alone

@@ -58,6 +58,14 @@ trunk t4    cts, trial   -96.4     -8.82     -35.3      --        --    --      
 trunk t6    cts, repair  +0.2      0         +7.8       --        --    12,125.2       e30aaf5, trunk and reorder       about 40 min
 trunk t6    global route +0.2      0         +4.5       0         --    12,253.4       e30aaf5, trunk and reorder       90 min
 layer l1    global route not run   not run   not run    0         --    --             e30aaf5, t6 tree, M2/M3 reserves 7 min
+backend_5   place        -77.6     -0.113    not run    see rec.  --    10,991.9       205663b, flow d43c40b            24 min
+backend_5   place repair -3.3      -0.008    not run    --        --    10,991.9       205663b                          5 min
+backend_5   cts, repair  +0.1      0         +10.0      --        --    12,309.5       205663b, trunk and reorder       22 min
+backend_5   global l1    not run   not run   not run    stopped   --    12,309.5       205663b, 0.60/0.45, 22 extra it. 45 min
+backend_5   global route not run   not run   not run    66        --    12,309.5       205663b, 0.40/0.25, failed       2 h 0 min
+route l1    route pass 0 --        --        --         --        35913 --             e30aaf5, t6 tree, 8 threads      84 min
+clock c3    cts, trial   -104.6    -13.5     -44.1      --        --    --             205663b, root buffers removed    about 12 min
+clock c3    cts, repair  +2.2      0         +9.4       --        --    12,181.2       205663b, root buffers removed    about 25 min
 =========== ============ ========= ========= ========== ========= ===== ============== ================================ ============
 
 2 Records
@@ -94,3 +102,11 @@ layer l1    global route not run   not run   not run    0         --    --      
   the layer trial l1 on the trunk's global route.
 * clock_trials_2.rst: the designed core trunks, their balance and the
   scan reorder, on backend_4's placement.
+* backend_5.rst: the present RTL and flow from an empty build folder,
+  through the clock tree to a global route that ended with overflow over
+  a bank of pipe 2.
+* route_trials_1.rst: the detailed route of trial l1's global route,
+  whose larger M2 and M3 reserves left the router's work unchanged.
+* clock_trials_3.rst: where the trunk's insertion delay goes (the west
+  spine's detour at global route, the tree builder's root buffers), and
+  trials c1 to c3 on backend_5's placement.

@@ -22,7 +22,7 @@ CHECK_ENV       = CHECK_ODB=$(abspath $(1)) CHECK_SPEF=$(if $(2),$(abspath $(2))
 HOLDBUF_MODES  ?= func constraints/rxb_func.sdc shift constraints/rxb_shift.sdc
 HOLDBUF_ENV     = CHECK_MODES="$(1)" $(call CHECK_ENV,$(2),$(3),$(4))
 
-.PHONY: checks check-holdbuf holdbuf-report check-clocks check-vt check-xprop checks-selftest
+.PHONY: checks check-holdbuf holdbuf-report check-clocks check-vt check-xprop checks-selftest correlation
 
 # ======================================================================
 # Checks
@@ -47,6 +47,19 @@ check-clocks:
 
 check-vt:
 	$(PYTHON) scripts/vt_share.py $(CHECK_DB)
+
+# Wire delay by net class on the global route (CORR_GRT_DB) against the
+# extracted final database: a measurement for the repair margins, not a
+# check with a limit. It fails only when a table cannot be built or read.
+CORR_GRT_DB    ?= $(dir $(CHECK_DB))5_1_grt.odb
+correlation:
+	@mkdir -p $(CHECKS_DIR)/correlation
+	CHECK_ODB=$(abspath $(CORR_GRT_DB)) CHECK_OUT=$(CHECKS_DIR)/correlation/grt.tsv \
+	  $(OPENROAD_CHECK) scripts/parasitic_correlation.tcl
+	CHECK_ODB=$(abspath $(CHECK_DB)) CHECK_SPEF=$(abspath $(CHECK_SPEF)) CHECK_OUT=$(CHECKS_DIR)/correlation/extracted.tsv \
+	  $(OPENROAD_CHECK) scripts/parasitic_correlation.tcl
+	$(PYTHON) scripts/parasitic_correlation.py $(CHECKS_DIR)/correlation/grt.tsv $(CHECKS_DIR)/correlation/extracted.tsv \
+	  | tee $(CHECKS_DIR)/correlation/correlation.txt
 
 # The RTL always, and the netlist as well when CHECK_NETLIST names one
 check-xprop:
@@ -97,4 +110,7 @@ checks-selftest:
 	done; echo "selftest holdbuf_over_budget: every class found"
 	@$(call expect_fail,$(call HOLDBUF_ENV,func constraints/rxb_func.sdc shift $(SELFTEST_DIR)/missing.sdc,$(CHECK_CASE_DB),,holdbuf_mode_missing) $(OPENROAD_CHECK) scripts/hold_buffers.tcl,holdbuf_mode_missing,^- +shift_sdc +missing .*FAIL$$)
 	@$(call expect_fail,CHECK_CORNERS=FF $(call HOLDBUF_ENV,func constraints/rxb_func.sdc shift $(CASES_DIR)/holdbuf_no_clock.sdc,$(CHECK_CASE_DB),,holdbuf_mode_untimed) $(OPENROAD_CHECK) scripts/hold_buffers.tcl,holdbuf_mode_untimed,^FF +shift_timing +untimed .*FAIL$$)
+	@$(call expect_fail,$(PYTHON) scripts/parasitic_correlation.py $(CASES_DIR)/correlation_unparsed.tsv $(CASES_DIR)/correlation_extracted.tsv,correlation_unparsed,^CHECK correlation FAIL: unparsed line 2)
+	@$(call expect_fail,$(PYTHON) scripts/parasitic_correlation.py $(CASES_DIR)/correlation_extracted.tsv $(SELFTEST_DIR)/missing.tsv,correlation_missing,^CHECK correlation FAIL)
+	@$(call expect_fail,CHECK_ODB=$(SELFTEST_DIR)/missing.odb CHECK_OUT=$(SELFTEST_DIR)/correlation_missing.tsv $(OPENROAD_CHECK) scripts/parasitic_correlation.tcl,correlation_missing_db,^CHECK correlation FAIL: missing)
 	@echo "checks-selftest: every bad input failed"

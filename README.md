@@ -44,14 +44,25 @@ each figure names its run.
   TT and FF on global-route parasitics, hold buffers at 3.33% of the
   standard-cell area, medians 9.9 ps apart, but clk_n insertion 398.2 ps
   and skew 96.2 ps. No trunk has been routed in detail.
+- Run backend_5: the present RTL and flow from an empty `build/` (commit
+  d43c40b, resumed at f39806e), through the clock tree: 62 minutes from
+  synthesis to the end of the clock stage; clk_n 351.0 and clk_s 359.9 ps
+  of insertion, skew 48.1 and 50.9 ps, medians 1.5 ps apart, setup +0.1
+  ps, hold met, hold buffers 2.89%, on placement parasitics. Its global
+  route did not converge: after three rounds of 30 extra iterations it
+  stopped with an overflow of 66 tracks, 61 of them on M6 over a bank of
+  pipe 2.
+- Runs route_trials_1 and clock_trials_3: larger M2 and M3 reserves do
+  not shorten the detailed route (first pass 10.6 CPU hours and 35,913
+  markers against 10.1 and 36,765); the trunk's global-route insertion
+  miss on clk_n comes from a detour of its west spine in the global
+  route (+47.8 ps at the west cell buffers, -9.0 ps at the others), and
+  taking out the tree builder's root buffer below each tap and gate
+  lowers the insertion by 4 to 9 ps (not yet in the flow by default).
 
-The present commit adds to backend_4's inputs the RTL change for the
-four-state run (commit 205663b), pins in index order (b10e286), the core
-trunks, balance, scan reorder and post-route ECO stage (f34b274), and the
-hand-off views with their checks and the hold-buffer report (c605c5e).
-No run has yet taken all of these from an empty `build/` to sign-off;
-that `make signoff` is the next step. `rxb` is one flat level with no
-hardened partition, so flat timing across a hierarchy does not apply.
+No run of the present RTL and flow has been routed in detail, extracted
+or signed off. `rxb` is one flat level with no hardened partition, so
+flat timing across a hierarchy does not apply.
 
 Closed at this commit:
 
@@ -75,8 +86,6 @@ Closed at this commit:
 - The flow through global placement, with scan (16 chains, each ending on
   a register that reset sets) and the floorplan check, run by CI with
   `signoff run --early`.
-- Placed timing at SS before any setup repair: -5.3 ps (backend_4),
-  -25.7 and -18.4 ps (backend_3), within the aim of about -47 ps.
 - Sign-off on signoff_1: lock, design, bench, coverage, mutants, gatesim,
   size, equivalence, RTL match, structure, crossings, placement, macros,
   grid, routing, power (111.0 mW on the workload), DRC, LVS, corners,
@@ -88,13 +97,15 @@ under keys without a colon, the sign-off misses under their check names):
 
 - Sign-off: no run of the present RTL and flow has been signed off. The
   last verdict (signoff_1) is `SIGNOFF FAIL` with slack, clocks,
-  electrical and IR drop open. The next step is one `make signoff` from
-  an empty `build/` at this commit.
+  electrical and IR drop open. The `make signoff` of backend_5 from an
+  empty `build/` reached the global route (section on run time below).
 - Setup in the functional mode at SS on signoff_1: -132.8 ps, 208
   endpoints, TNS -4.91 ns, on bank write data through long routed nets;
   output setup 11.8 ps short at one crossbar output. The trunk flow meets
   setup at global route (+0.2 ps, t6); the correlation between
-  global-route and extracted delay is not yet measured.
+  global-route and extracted delay is not yet measured; `make
+  correlation` now tabulates it by net class once a final database
+  exists.
 - Hold on signoff_1: -8.2, -22.4 and -38.8 ps at SS, TT and FF in the
   functional mode, -240.2, -210.5 and -200.3 ps in the shift mode and to
   -68.5 ps at the APB read-data outputs in shift. The trunk flow meets
@@ -105,7 +116,11 @@ under keys without a colon, the sign-off misses under their check names):
   parasitics (signoff_1: clk_n 492.6 and 170.4 ps); on global-route
   parasitics the trunk reads clk_n 398.2 and 96.2 ps, clk_s 363.0 and
   61.9 ps, medians 9.9 ps apart (t6). Its balance is struck on placement
-  parasitics, and the long west spine of clk_n comes out latest.
+  parasitics; the global route sent clk_n's west spine on a detour that
+  made the west cells 47.8 ps later than estimated (clock_trials_3).
+  On placement parasitics backend_5's tree reads 351.0 and 359.9 ps, at
+  the limit before any wire detour; the balance pads every branch to the
+  latest, which are gated branches at the far west end.
 - Clock slew at register pins (signoff_1: 244.7 ps at TT against 60 ps)
   and port skew on clk_n (49.7 to 58.3 ps against 47.05 ps) are not yet
   measured on the trunk.
@@ -128,10 +143,23 @@ under keys without a colon, the sign-off misses under their check names):
   global-route databases only, not on a final database. Release 1.0 has
   not been made.
 - Run time: from an empty `build/` the stages took 5, 3, 22, 18 and 57
-  minutes to global route in backend_4, and the detailed route's first
-  two passes 63 and 72 minutes beside other runs, with most markers on
-  M2 while M5 and M7 stay nearly empty; `make signoff` does not yet fit
-  five hours.
+  minutes to global route in backend_4, and 5, 3, 29 and 24 minutes to
+  the end of the clock stage in backend_5; the detailed route's first
+  two passes took 63 and 72 minutes beside other runs (backend_4), most
+  markers on M2 from its end-of-line keep-out rule, which larger M2 and
+  M3 reserves did not remove (route_trials_1). `make signoff` does not
+  yet fit five hours.
+- Placed timing at SS before any setup repair: -77.6 ps in backend_5,
+  whose pins are in index order, against the aim of about -47 ps (-5.3
+  ps in backend_4, -25.7 and -18.4 ps in backend_3); placement repair
+  left -3.3 ps.
+- Global route of backend_5: it stopped after 2 hours with 66 tracks
+  of overflow, 61 on M6 over pipe 2's second bank and its descriptor
+  memory, where M6 is the only horizontal layer above the macros and the
+  clock nets (held to M5 to M7) share it. Its placement has 12.6% more
+  global-route wire than backend_4's; the pins in index order (commit
+  b10e286) are the likely cause, not yet separated by a run. This blocks
+  every later stage of the present flow.
 - Size: 72,485 placed cells (backend_4) against the plan's 48,000. The
   base logic (14,061 flip-flops) is about twice the plan's estimate.
 
@@ -150,18 +178,18 @@ and the run that gave it.
 | Mutants caught, all modules and control | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | present RTL, `signoff --only mutants` |
 | Gate-level bench, both netlists | every run | 24 of 24 | signoff_1 |
 | Setup at SS, functional mode | 0 ps | -132.8 ps, TNS -4.91 ns (miss); +0.2 ps at global route on the trunk flow | signoff_1; clock_trials_2 t6 |
-| Placed setup at SS, before repair | about -47 ps | -5.3 ps; -25.7 and -18.4 ps | backend_4; backend_3 |
+| Placed setup at SS, before repair | about -47 ps | -77.6 ps after the pin-order change (miss; -3.3 ps after placement repair); -5.3 ps; -25.7 and -18.4 ps | backend_5; backend_4; backend_3 |
 | Setup at SS, shift mode | 0 ps | +1,823.5 ps | signoff_1 |
 | Hold at SS, TT, FF, functional mode | 0 ps | -8.2, -22.4, -38.8 ps (miss); +10.2, +9.3, +4.5 ps at global route on the trunk flow | signoff_1; clock_trials_2 t6 |
 | Hold at SS, TT, FF, shift mode | 0 ps | -240.2, -210.5, -200.3 ps (miss) | signoff_1 |
-| Insertion delay, clk_n and clk_s | 350 ps | 492.6 and 474.4 ps at SS (miss); 398.2 and 363.0 ps at SS on global-route parasitics (miss) | `make checks` in signoff_1; clock_trials_2 t6 |
-| Skew, clk_n and clk_s | 80 ps | 170.4 and 144.1 ps at SS (miss); 96.2 and 61.9 ps on global-route parasitics | `make checks` in signoff_1; clock_trials_2 t6 |
+| Insertion delay, clk_n and clk_s | 350 ps | 492.6 and 474.4 ps at SS (miss); 398.2 and 363.0 ps at SS on global-route parasitics (miss); 351.0 and 359.9 ps on placement parasitics | `make checks` in signoff_1; clock_trials_2 t6; backend_5 tree |
+| Skew, clk_n and clk_s | 80 ps | 170.4 and 144.1 ps at SS (miss); 96.2 and 61.9 ps on global-route parasitics; 48.1 and 50.9 ps on placement parasitics | `make checks` in signoff_1; clock_trials_2 t6; backend_5 tree |
 | Median sink latencies matched | 25 ps | 12.3, 16.9, 18.0 ps at SS, TT, FF; 9.9 ps at SS on global-route parasitics | `make checks` in signoff_1; clock_trials_2 t6 |
 | Hold-repair buffers | 9% of cell area | 9.46% (miss); 3.33% at global route on the trunk flow | `make checks` in signoff_1; clock_trials_2 t6 |
 | SLVT share | 32% of cells | 8.52%; 10.0% at global route on the trunk flow | `make checks` in signoff_1; clock_trials_2 t6 |
 | Slew | 320 ps | 358 pins over at SS (miss) | signoff_1 |
 | Clock slew at register pins | 60 ps | 244.7 ps at TT, 576 pins (miss) | signoff_1 |
-| Detailed route | no violation | 0 after 8 passes (backend_2); 6,491 after 2 passes, stopped (backend_4) | backend_2; backend_4 |
+| Detailed route | no violation | 0 after 8 passes (backend_2); 6,491 after 2 passes, stopped (backend_4); ROUTE_L1 | backend_2; backend_4; route_trials_1 |
 | LVS | clean | pass | signoff_1 |
 | DRC | clean | pass, 93 of 462 windows, stock-block rules not judged | signoff_1 |
 | Static IR drop per rail | 3% | 3.55% VDD, 3.31% VSS (miss); own estimate on the present grid 2.2% VDD | signoff_1; grid_trials_1 |
@@ -231,6 +259,9 @@ no slack is missed), `make final`, `make views`, `make check-views` and
 `make model` and `make model-selftest` (protocol models, outside CI),
 `make scan-sim` and `make scan-sim-cut`, `make bench-depths` (throughput
 at prefetch depths 2 and 4), `make checks` and `make checks-selftest`
-(hold buffers, clock figures, SLVT share, four-state run). `build/`
+(hold buffers, clock figures, SLVT share, four-state run), `make
+correlation` (wire delay by net class on the global route against the
+extracted final database; a measurement with no limit, which fails only
+when a table cannot be built or read). `build/`
 holds every result; each stage redoes when the content of its inputs
 changes.
