@@ -526,8 +526,10 @@ Slew                            358 pins over 320 ps at SS, and clock pins up to
 Static drop                     3.55% on ``VDD`` and 3.31% on ``VSS`` against 3%        signoff_1
 Hold-repair buffers             9.46% against 9%, and 8.27% at global route             signoff_1,
                                                                                         backend_3
-Pin order                       bits of a group not in index order, and the order       floorplan at
-                                may differ between runs                                 3fbad80
+Pin order                       bits of each group in index order since commit          backend_5
+                                b10e286; the placement made with it did not route
+                                globally (overflow over a bank of pipe 2), so the
+                                order along each edge may still change
 Four-state netlist run          ``in2_credit`` unknown in 611 of 4,091 samples          signoff_1
                                 (0 in hardware), and ``scan_out`` unknown from
                                 power-up, since the chains end on data registers

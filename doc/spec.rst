@@ -717,6 +717,11 @@ The outline, set by 53% utilisation in run placement_4, is a die of
 413.424 x 108.000 um and a core of 409.104 x 103.680 um, with 72,509
 placed standard cells. At commits 9da6bed, 84225e2 and e30aaf5, and with
 the third change, the bench reaches 100% of the RTL's lines and branches,
-and the mutant draws of sign-off are caught (30 of 30 over all modules, 18
-of 20 in control logic). A later change to ``rtl/`` needs a reason from a
+and the mutant draws of sign-off were caught (30 of 30 over all modules, 18
+of 20 in control logic). The draw of the CI run on commit e226635
+leaves one survivor over all modules (29 of 30): the top prefetch entry's
+term ``load && valid_reg[k]``, which is never true, since a full prefetch
+queue is never loaded (counters in all twelve bench runs, and a
+k-induction proof at depths 2 to 4 in a scratch copy that is not one of
+the project's checks). A later change to ``rtl/`` needs a reason from a
 report, a review or a failing test, given in its commit message.

@@ -117,7 +117,25 @@ against -5.3 ps. Between the two placements the inputs changed in three
 ways: the cell buffer's load of its open count (four-state fix) and the
 chain ends of the scan stitch (both commit 205663b), and the pins in
 index order (commit b10e286). The pin order moves every port along the
-edges and is the likely cause, but no run has yet separated it. The
+edges and is the likely cause, but no run has yet separated it: against
+backend_4's floorplan the delivery ports' cell-data pins moved by 32 to
+39 um on average and up to 104 um. Of the 91 nets in the congested cells,
+most join pipe 2's channel (x 137 to 161 um) to the logic in the middle
+of the core (x 180 to 230 um), among them bank read data of
+``u_buffer2.g_bank[0]`` buffered at x 182 to 188 um, and a cluster of
+pipe 2's intake and buffer logic fills the 13.6 um gap between the bank
+and its descriptor memory (x 174 to 177 um, y 89 to 95 um).
+
+``flow/pins.tcl`` puts a pipe's delivery pins on the longer stretch of
+its half beside its bank pair. For pipes 0 and 1 (north edge) that
+stretch lies toward the crossbar; for pipes 2 and 3 (south edge), whose
+pairs stand nearer the middle, it lies on the far side of the pair (x 4
+to 120 um for pipe 2), so their 136 delivery signals and the crossbar
+logic that drives them cross the pair's columns, where M6 alone runs
+horizontally. That arrangement was the same in backend_4, whose pins were
+in handle order and whose global route converged after 11 extra
+iterations; which bit order and which side suit the crossbar is the
+next trial. The
 trunk alone adds about 3.6% of wire (trial l1 on backend_4's placement:
 991,039 um).
 

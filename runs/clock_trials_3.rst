@@ -91,13 +91,21 @@ root buffers (c3) takes 5 to 6 ps off the branch medians and 4 to 19 ps
 off the latest sinks, and with them 600 clock nets that the tree builder
 gives a non-default rule. The latest branches are now gated ones
 (``clk_n_gate_1_0_3``), whose ICGx4 drives the leaf buffers itself. Trial
-c3 is being taken through repair and global route beside backend_5 for
-the comparison at global route (section 5).
+c3 was taken through repair (``make grt`` with ``RXB_REMOVE_ROOT_BUFFERS=1``,
+4 threads): after repair it reads clk_n 342.3 ps and clk_s 355.7 ps of
+insertion against 351.0 and 359.9 ps for backend_5's tree, but skew of
+57.5 and 65.6 ps against 48.1 and 50.9 ps, setup +2.2 ps, hold met,
+hold buffers 3.12% against 2.89%.
 
 5 What was not run
 ==================
 
 None of these trees has been routed in detail or extracted. Trial c3's
-global route had not ended when this record was written (section 5 of
-runs/backend_5.rst gives what it reached). ``RXB_REMOVE_ROOT_BUFFERS``
-stays off in the flow until a global route confirms it.
+global route met the same congestion as backend_5's (section 5 of
+runs/backend_5.rst): 32 congested cells after 25 extra iterations of its
+first round, almost all over pipe 2's second bank, against 31 for
+backend_5; it had not ended when this record was written. Removing the
+root buffers takes about 600 clock nets off the upper layers but does not
+touch the signal nets that overflow there. ``RXB_REMOVE_ROOT_BUFFERS``
+stays off in the flow: its insertion gain comes with more skew, and no
+global route has confirmed it.

@@ -75,12 +75,33 @@ at either setting, comes from pin access inside the cell rows rather
 than from the global route's demand. The flow keeps 0.40 and 0.25
 (commit f39806e).
 
-Pass 1 ran at a third of pass 0's pace with the other runs beside it;
-the route was stopped when the session ended. [pass figures]
+Pass 1 left 6,324 markers against backend_4's 6,491, after 143.7
+minutes and 18.3 CPU hours at 8 threads (backend_4: 72.2 minutes and 13.3
+CPU hours at 12), with two global routes and clock trials beside it on
+the machine, so its CPU time is not comparable; peak memory 32.7 GB.
+The route was then stopped to free the machine. Its markers after pass 1:
+
+=================== =============== ===============
+Kind, layer         backend_4       l1
+=================== =============== ===============
+eolKeepOut M2       2,598           2,139
+Short M2            264             185
+Metal spacing M3    830             752
+Rect only M5        0               349
+Short M5            2               19
+=================== =============== ===============
+
+The M5 "rect only" markers (408 after pass 0, 349 after pass 1) appear
+only with the trunk, whose spines and root nets are routed at double
+width on M5 to M7; the router repairs few of them between passes. The
+first detailed route of the trunk is therefore likely to end on them
+unless the wide wires keep to rectangles, and this is to be checked
+before the next full route.
 
 5 What was not run
 ==================
 
-No extraction, timing or sign-off of this route: it was a run-time trial.
+No later passes, extraction, timing or sign-off of this route: it was a
+run-time trial.
 Cell padding in the rows and a lower placement density, the other means
 of easing M2 pin access, have not been tried.

@@ -23,7 +23,7 @@ pins are the same today; the placed picture of the present RTL is
 
 ## Status
 
-The design is **not signed off**. Three bodies of figures stand below, and
+The design is **not signed off**. The runs below give its figures, and
 each figure names its run.
 
 - Run signoff_1: one `make signoff` at commit 00e7134, on the RTL frozen
@@ -58,7 +58,8 @@ each figure names its run.
   miss on clk_n comes from a detour of its west spine in the global
   route (+47.8 ps at the west cell buffers, -9.0 ps at the others), and
   taking out the tree builder's root buffer below each tap and gate
-  lowers the insertion by 4 to 9 ps (not yet in the flow by default).
+  lowers the insertion by 4 to 9 ps but raises the skew by 9 to 15 ps
+  (an option of the flow, off by default).
 
 No run of the present RTL and flow has been routed in detail, extracted
 or signed off. `rxb` is one flat level with no hardened partition, so
@@ -78,8 +79,14 @@ Closed at this commit:
 - The top-level bench: all runs pass under `signoff` on the present RTL;
   the workload measures 544.00 Gb/s, also at prefetch depths 2 and 4
   (`make bench-depths`), and three deliberate faults in `tests/faults`
-  are caught. Coverage is 100% of lines and branches, and 30 of 30
-  mutants over all modules and 18 of 20 in control logic are caught.
+  are caught. Coverage is 100% of lines and branches, and 29 of 30
+  mutants over all modules and 18 of 20 in control logic are caught
+  (CI run on e226635). The one survivor over all modules (top prefetch
+  entry, `load && valid_reg[k]` held at 0) was traced by simulation
+  counters and a k-induction proof in a scratch copy, outside the
+  project's checks: a full prefetch queue is never loaded at depths 2 to
+  4, so that term is dead and the mutant equivalent; it stays a survivor
+  of the draw.
 - The fixed outline: die 413.424 x 108.000 um and core 409.104 x
   103.680 um are constants of the flow, and the floorplan check fails on
   any other outline.
@@ -158,8 +165,12 @@ under keys without a colon, the sign-off misses under their check names):
   memory, where M6 is the only horizontal layer above the macros and the
   clock nets (held to M5 to M7) share it. Its placement has 12.6% more
   global-route wire than backend_4's; the pins in index order (commit
-  b10e286) are the likely cause, not yet separated by a run. This blocks
+  b10e286), which moved the delivery ports' data pins by 32 to 39 um on
+  average, are the likely cause, not yet separated by a run. This blocks
   every later stage of the present flow.
+- Detailed route of the trunk: after two passes of trial l1's route,
+  349 of 6,324 markers are 'rect only' on M5, seen only with the trunk's
+  double-width wires (route_trials_1).
 - Size: 72,485 placed cells (backend_4) against the plan's 48,000. The
   base logic (14,061 flip-flops) is about twice the plan's estimate.
 
@@ -175,7 +186,7 @@ and the run that gave it.
 | Cell latency, pin to pin, uncontended | 8 cycles | 7 cycles | bench `test=latency` (signoff_1) |
 | Credit to cell latency | 5 cycles | 3 cycles | bench `test=latency` (signoff_1) |
 | Line and branch coverage | 90% | 100% and 100% | present RTL, `signoff --only coverage` |
-| Mutants caught, all modules and control | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | present RTL, `signoff --only mutants` |
+| Mutants caught, all modules and control | 26 of 30, 14 of 20 | 29 of 30 (the survivor is an unreachable term), 18 of 20 | present RTL, `signoff --only mutants` in CI on e226635 |
 | Gate-level bench, both netlists | every run | 24 of 24 | signoff_1 |
 | Setup at SS, functional mode | 0 ps | -132.8 ps, TNS -4.91 ns (miss); +0.2 ps at global route on the trunk flow | signoff_1; clock_trials_2 t6 |
 | Placed setup at SS, before repair | about -47 ps | -77.6 ps after the pin-order change (miss; -3.3 ps after placement repair); -5.3 ps; -25.7 and -18.4 ps | backend_5; backend_4; backend_3 |
@@ -189,7 +200,7 @@ and the run that gave it.
 | SLVT share | 32% of cells | 8.52%; 10.0% at global route on the trunk flow | `make checks` in signoff_1; clock_trials_2 t6 |
 | Slew | 320 ps | 358 pins over at SS (miss) | signoff_1 |
 | Clock slew at register pins | 60 ps | 244.7 ps at TT, 576 pins (miss) | signoff_1 |
-| Detailed route | no violation | 0 after 8 passes (backend_2); 6,491 after 2 passes, stopped (backend_4); ROUTE_L1 | backend_2; backend_4; route_trials_1 |
+| Detailed route | no violation | 0 after 8 passes (backend_2); 6,491 after 2 passes, stopped (backend_4); 6,324 after 2 passes of the trunk's route, stopped, 349 of them 'rect only' on M5 | backend_2; backend_4; route_trials_1 |
 | LVS | clean | pass | signoff_1 |
 | DRC | clean | pass, 93 of 462 windows, stock-block rules not judged | signoff_1 |
 | Static IR drop per rail | 3% | 3.55% VDD, 3.31% VSS (miss); own estimate on the present grid 2.2% VDD | signoff_1; grid_trials_1 |
@@ -232,10 +243,10 @@ lock,design,bench,coverage,mutants` beside the flow through global
 placement (`make place`), then the floorplan and scan check with its
 self-test and `signoff run --early` on the placed database, and ends with
 a line `N passed, N failed in S s`. A local run on a clean clone with an empty `HOME` (commit
-8a0ebec) took 2,389 s: the function checks 504 s beside the flow's 2,166 s
-of synthesis and placement, with a global route on the same machine for
-part of that time, and `signoff run --early` 216 s. Placement is most of
-it, against the aim of 20 minutes.
+e226635) took 2,540 s: the function checks 520 s beside the flow's 2,273 s
+of synthesis and placement, with a global route on the same machine, and
+`signoff run --early` 256 s. Placement is most of it, against the aim of
+20 minutes.
 
 `make signoff` builds every stage from the committed files (synthesis,
 floorplan, placement, clock tree, global and detailed route, the
