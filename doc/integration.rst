@@ -85,8 +85,7 @@ APB ports                               89    west     M4, M6   y 42.348  y 103.
 ======================================= ===== ======== ======== ========= =========
 
 A pipe's intake pins lie over its own pair of banks, and its delivery pins
-over the longer stretch of the rest of its half, toward the middle for
-pipes 0 and 1 and toward the ends for pipes 2 and 3. The scan ports run
+between that pair and the middle of the edge, next to the crossbar. The scan ports run
 ``scan_en``, ``scan_mode``, ``scan_in`` and ``scan_out`` from the south,
 and the APB ports run from ``apb_psel`` to ``apb_irq``. Within a group the
 bits are not in index order (section 11), so the LEF view of the delivered

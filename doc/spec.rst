@@ -608,8 +608,8 @@ registers spread over more than 40 um is copied for each group of them.
 The tree builder builds only the leaf level below each tap and each gate.
 Delay buffers then bring every branch and every cell to the latest
 median of either tree, which also matches the two trees. The spines and
-root nets are routed on M5 to M7 at double width and spacing, and every
-clock net stays above M4. The figures of the trials are in run
+root nets are routed on M5 to M7 at minimum width and double spacing,
+and every clock net stays above M4. The figures of the trials are in run
 clock_trials_2.
 The bank clock pins hang on the register tree, not on a separate macro tree,
 and are clocked no later than the registers that launch into them. The

@@ -53,13 +53,14 @@ proc place_row {names edge layers start end} {
 # ======================================================================
 
 # A pipe's intake pins lie over its own bank pair, where its intake
-# registers and buffer logic sit; its delivery pins take the longer
-# stretch of the rest of its half, toward the crossbar.
+# registers and buffer logic sit. Its delivery pins take the stretch
+# between the pair and the middle of the edge, next to the crossbar that
+# drives them. Placed beyond the pair instead, the delivery buses of
+# pipes 2 and 3 crossed their own banks, where only M6 runs east-west, and
+# the global route of backend_5 overflowed there.
 foreach pipe {0 1 2 3} {
-  set edge   [expr {$pipe < 2 ? "north" : "south"}]
-  set west   [expr {$pipe % 2 == 0}]
-  set half   [expr {$west ? [list [expr {$die_x0 + $corner_gap}] [expr {$middle - $clock_gap}]] \
-                          : [list [expr {$middle + $clock_gap}] [expr {$die_x1 - $corner_gap}]]}]
+  set edge [expr {$pipe < 2 ? "north" : "south"}]
+  set west [expr {$pipe % 2 == 0}]
 
   set pair_x0 1e9
   set pair_x1 -1e9
@@ -75,11 +76,10 @@ foreach pipe {0 1 2 3} {
   set delivery [port_names [list out${pipe}_cell_* out${pipe}_credit*]]
   place_row $intake $edge {M5 M7} $pair_x0 $pair_x1
 
-  lassign $half half_x0 half_x1
-  if {$pair_x0 - $half_x0 > $half_x1 - $pair_x1} {
-    place_row $delivery $edge {M5 M7} $half_x0 [expr {$pair_x0 - 1.0}]
+  if {$west} {
+    place_row $delivery $edge {M5 M7} [expr {$pair_x1 + 1.0}] [expr {$middle - $clock_gap}]
   } else {
-    place_row $delivery $edge {M5 M7} [expr {$pair_x1 + 1.0}] $half_x1
+    place_row $delivery $edge {M5 M7} [expr {$middle + $clock_gap}] [expr {$pair_x0 - 1.0}]
   }
 }
 

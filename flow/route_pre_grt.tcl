@@ -20,7 +20,10 @@ foreach {layer adjustment} $::env(RXB_LAYER_ADJUSTMENT) {
 # ======================================================================
 
 # Clock nets stay above M4. The core spines (clock_trunk.tcl) and the
-# root nets take double width and spacing on M5 to M7.
+# root nets keep double spacing on M5 to M7 at the minimum width. Twice
+# the minimum width is not among the widths that these layers allow (the
+# next is five times), and the first detailed passes of trial l1 left 349
+# "rect only" markers on M5 along such wires.
 set_routing_layers -clock $::env(RXB_CLOCK_ROUTING_LAYERS)
 
 set tech     [ord::get_db_tech]
@@ -28,7 +31,7 @@ set widths   {}
 set spacings {}
 foreach name {M5 M6 M7} {
   set layer [$tech findLayer $name]
-  lappend widths   $name [expr {2.0 * [$layer getWidth] / [$tech getDbUnitsPerMicron]}]
+  lappend widths   $name [expr {double([$layer getWidth]) / [$tech getDbUnitsPerMicron]}]
   lappend spacings $name [expr {2.0 * [$layer getSpacing] / [$tech getDbUnitsPerMicron]}]
 }
 create_ndr -name rxb_trunk -width $widths -spacing $spacings
@@ -39,7 +42,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   assign_ndr -ndr rxb_trunk -net [[[$inst findITerm Y] getNet] getName]
   incr trunks
 }
-utl::report "route_pre_grt: $trunks trunk nets at double width and spacing"
+utl::report "route_pre_grt: $trunks trunk nets at double spacing"
 
 # ======================================================================
 # Shift-mode balance
