@@ -60,7 +60,7 @@ each intake and delivery group ends at its east side with its three
 credit pins. The groups are listed below along each edge, west to east on
 the north and south edges and south to north on the west edge, with the
 centres of their first and last pins (floorplan of the flow at commit
-3fbad80).
+8257516).
 
 ======================================= ===== ======== ======== ========= =========
 Group                                   Pins  Edge     Layers   First um  Last um
@@ -71,12 +71,12 @@ Group                                   Pins  Edge     Layers   First um  Last u
 ``rst_north_n``                         1     north    M5       x 207.708
 ``out1_*`` delivery of pipe 1           141   north    M5, M7   x 213.084 x 319.788
 ``in1_*`` intake of pipe 1              142   north    M5, M7   x 321.372 x 378.448
-``out2_*`` delivery of pipe 2           141   south    M5, M7   x 4.428   x 119.340
 ``in2_*`` intake of pipe 2              142   south    M5, M7   x 120.924 x 178.000
+``out2_*`` delivery of pipe 2           141   south    M5, M7   x 179.244 x 200.652
 ``clk_s``                               1     south    M7       x 205.712
 ``rst_south_n``                         1     south    M5       x 207.708
+``out3_*`` delivery of pipe 3           141   south    M5, M7   x 212.796 x 234.204
 ``in3_*`` intake of pipe 3              142   south    M5, M7   x 235.500 x 292.496
-``out3_*`` delivery of pipe 3           141   south    M5, M7   x 294.108 x 409.020
 Scan ports                              34    west     M4, M6   y 4.524   y 37.520
 ``scan_clk``                            1     west     M6       y 38.672
 ``clk_apb``                             1     west     M4       y 39.996
@@ -84,12 +84,13 @@ Scan ports                              34    west     M4, M6   y 4.524   y 37.5
 APB ports                               89    west     M4, M6   y 42.348  y 103.644
 ======================================= ===== ======== ======== ========= =========
 
-A pipe's intake pins lie over its own pair of banks, and its delivery pins
-between that pair and the middle of the edge, next to the crossbar. The scan ports run
-``scan_en``, ``scan_mode``, ``scan_in`` and ``scan_out`` from the south,
-and the APB ports run from ``apb_psel`` to ``apb_irq``. Within a group the
-bits are not in index order (section 11), so the LEF view of the delivered
-run gives the place of each pin. Every input expects a driver no weaker
+A pipe's intake pins lie over its own pair of banks, and its delivery
+pins between that pair and the middle of the edge, next to the crossbar.
+The scan ports run ``scan_en``, ``scan_mode``, ``scan_in`` and
+``scan_out`` from the south, and the APB ports run from ``apb_psel`` to
+``apb_irq``. Within a group the ports are in name order, with bits in
+index order, and the LEF view of the delivered run gives the place of
+each pin. Every input expects a driver no weaker
 than BUFx4_ASAP7_75t_R, and every output is sized for 5 fF.
 
 3 Clocks
@@ -525,10 +526,6 @@ Slew                            358 pins over 320 ps at SS, and clock pins up to
 Static drop                     3.55% on ``VDD`` and 3.31% on ``VSS`` against 3%        signoff_1
 Hold-repair buffers             9.46% against 9%, and 8.27% at global route             signoff_1,
                                                                                         backend_3
-Pin order                       bits of each group in index order since commit          backend_5
-                                b10e286; the placement made with it did not route
-                                globally (overflow over a bank of pipe 2), so the
-                                order along each edge may still change
 Four-state netlist run          ``in2_credit`` unknown in 611 of 4,091 samples          signoff_1
                                 (0 in hardware), and ``scan_out`` unknown from
                                 power-up, since the chains end on data registers

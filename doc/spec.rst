@@ -532,10 +532,12 @@ for buffers and for the routes that enter the channel on M2 to M4.
 --------
 
 A pipe's intake pins lie over its own bank pair, above the intake registers
-and buffer logic in its channel. Its delivery pins take the longer stretch
-of the rest of its half, which lies toward the middle for pipes 0 and 1 and
-toward the west and east ends for pipes 2 and 3. The pins of each group
-alternate between their two layers. The pin placement is listed below.
+and buffer logic in its channel. Its delivery pins lie between the pair and
+the middle of the edge, next to the crossbar registers that drive them. For
+pipes 2 and 3, whose pairs are the inner ones, that stretch is 21.5 um, and
+placed at the far ends instead their delivery buses crossed their own banks
+on M6. The pins of each group alternate between their two layers. The pin
+placement is listed below.
 
 ==================================================== =============== ============
 Pins                                                 Edge            Layers
@@ -552,8 +554,9 @@ supplies                                             top             M9
 
 Each pipe has 142 intake pins (139 cell inputs and 3 credit outputs) over a
 pair of 2 x 16.72 + 24 = 57.4 um, one pin per 0.40 um on two layers with
-pitches of 0.048 and 0.064 um, and 141 delivery pins over the rest of its
-half.
+pitches of 0.048 and 0.064 um, and 141 delivery pins between the pair and
+the middle, one pin per 0.15 um for pipes 2 and 3 and 0.76 um for pipes 0
+and 1.
 
 8.4 Power grid and routing layers
 ---------------------------------
@@ -600,17 +603,18 @@ Median latencies, n and s   within 25 ps    within 25 ps
 
 The two trees are built alike so that their median sink latencies match.
 Each core root drives a spine each way along the middle of the core, with
-a strong SLVT repeater every 60 um, and each spine drives a cell buffer
+a strong SLVT repeater every 45 um, and each spine drives a cell buffer
 for every 50 um column and half of the core that holds its registers.
 The cell buffer drives a tap for the cell's ungated registers and a
 buffer for each group of its clock gates within 15 um, and a gate whose
 registers spread over more than 40 um is copied for each group of them.
 The tree builder builds only the leaf level below each tap and each gate.
-Delay buffers then bring every branch and every cell to the latest
-median of either tree, which also matches the two trees. The spines and
-root nets are routed on M5 to M7 at minimum width and double spacing,
-and every clock net stays above M4. The figures of the trials are in run
-clock_trials_2.
+Delay buffers then bring every branch and every cell up to, but not
+past, the latest median of either tree, which also matches the two
+trees. Every clock net is routed on M5 to M7 with the default rule,
+since a double-spacing rule sent the spines round the banks in the
+global route. The figures of the trials are in runs clock_trials_2 and
+backend_6.
 The bank clock pins hang on the register tree, not on a separate macro tree,
 and are clocked no later than the registers that launch into them. The
 prefetch entries, the write staging buffer and the crossbar registers are

@@ -140,19 +140,22 @@ proc rxb_clock_balance {} {
     }
     set latest [tcl::mathfunc::max {*}[dict values $medians]]
     set pads 0
+    # Counts are rounded down. Rounded to the nearest step, a branch could
+    # end up to half a step above the latest, which the cell pass then
+    # took as every cell's target (trial c8d of run backend_6).
     dict for {cell branches} $cells {
       set cell_latest [tcl::mathfunc::max {*}[lmap item $branches { lindex $item 1 }]]
       if {$pass eq "branch"} {
         foreach item $branches {
           lassign $item branch median
-          set count [expr {int(round(($cell_latest - $median) / $unit))}]
+          set count [expr {int(floor(($cell_latest - $median) / $unit))}]
           if {$count > 0} {
             rxb_balance_pad $branch $count
             incr pads $count
           }
         }
       } else {
-        set count [expr {int(round(($latest - $cell_latest) / $unit))}]
+        set count [expr {int(floor(($latest - $cell_latest) / $unit))}]
         if {$count > 0} {
           rxb_balance_pad $cell $count
           incr pads $count

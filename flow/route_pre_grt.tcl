@@ -16,33 +16,15 @@ foreach {layer adjustment} $::env(RXB_LAYER_ADJUSTMENT) {
 }
 
 # ======================================================================
-# Clock layers and trunk rule
+# Clock layers
 # ======================================================================
 
-# Clock nets stay above M4. The core spines (clock_trunk.tcl) and the
-# root nets keep double spacing on M5 to M7 at the minimum width. Twice
-# the minimum width is not among the widths that these layers allow (the
-# next is five times), and the first detailed passes of trial l1 left 349
-# "rect only" markers on M5 along such wires.
+# Clock nets stay above M4. The trunk nets keep the default rule. With
+# double spacing (and double width in trial t6), the global routes of t6
+# and backend_6 sent a spine round the cells where M6, the only east-west
+# layer over the banks, could not hold the rule, 25 to 48 ps late at the
+# far cells.
 set_routing_layers -clock $::env(RXB_CLOCK_ROUTING_LAYERS)
-
-set tech     [ord::get_db_tech]
-set widths   {}
-set spacings {}
-foreach name {M5 M6 M7} {
-  set layer [$tech findLayer $name]
-  lappend widths   $name [expr {double([$layer getWidth]) / [$tech getDbUnitsPerMicron]}]
-  lappend spacings $name [expr {2.0 * [$layer getSpacing] / [$tech getDbUnitsPerMicron]}]
-}
-create_ndr -name rxb_trunk -width $widths -spacing $spacings
-
-set trunks 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![regexp {^(clk_[ns]_spine|u_clock_mux_.*_buffer$)} [$inst getName]]} continue
-  assign_ndr -ndr rxb_trunk -net [[[$inst findITerm Y] getNet] getName]
-  incr trunks
-}
-utl::report "route_pre_grt: $trunks trunk nets at double spacing"
 
 # ======================================================================
 # Shift-mode balance

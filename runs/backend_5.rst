@@ -46,7 +46,7 @@ backend_4 (stock tree).
 
 73,015 placed cells, 14,061 flip-flops, cell area 10,991.9 um2,
 utilisation 53.7% of the fixed core. Setup at SS before repair -77.6 ps
-(TNS -112.5 ns), against -5.3 ps for backend_4: the pins in index order
+(TNS -0.113 ns), against -5.3 ps for backend_4: the pins in index order
 (commit b10e286) changed the placement. Placement repair left -3.3 ps
 (TNS -8.2 ps), hold met.
 

@@ -66,6 +66,14 @@ backend_5   global route not run   not run   not run    66        --    12,309.5
 route l1    route pass 0 --        --        --         --        35913 --             e30aaf5, t6 tree, 8 threads      84 min
 clock c3    cts, trial   -104.6    -13.5     -44.1      --        --    --             205663b, root buffers removed    about 12 min
 clock c3    cts, repair  +2.2      0         +9.4       --        --    12,181.2       205663b, root buffers removed    about 25 min
+backend_6   place        -10.9     -0.090    not run    see rec.  --    10,945.1       205663b, flow 8257516            31 min
+backend_6   place repair -2.8      -0.003    not run    --        --    10,945.1       205663b                          in place
+pad p8      place        not run   not run   not run    0.49      --    --             205663b, one site padding        stopped
+backend_6   cts, repair  -4.3      -0.009    +9.7       --        --    12,115.6       205663b, trunk and reorder       18 min
+clock c8a   cts, trial   --        --        --         --        --    --             205663b, no cell buffers         about 12 min
+backend_6   global route -2.4      -0.005    +10.0      0         --    12,198.6       205663b, repaired                28 min
+clock c8h   cts, repair  -6.5      -0.013    -1.0       --        --    12,106.9       205663b, step 45, no rule        about 26 min
+clock c8h   global route -1.4      -0.004    +10.0      0         --    12,177.1       205663b, step 45, no rule        about 50 min
 =========== ============ ========= ========= ========== ========= ===== ============== ================================ ============
 
 2 Records
@@ -110,3 +118,7 @@ clock c3    cts, repair  +2.2      0         +9.4       --        --    12,181.2
 * clock_trials_3.rst: where the trunk's insertion delay goes (the west
   spine's detour at global route, the tree builder's root buffers), and
   trials c1 to c3 on backend_5's placement.
+* backend_6.rst: delivery pins beside the crossbar, which took the global
+  route from 66 tracks of overflow to none, the trunk at minimum width,
+  the cell padding trial p8 and the clock trials c8a to c8d, through the
+  detailed route.
