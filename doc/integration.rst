@@ -514,8 +514,9 @@ The items still open are listed below.
 Item                            State                                                   Run
 =============================== ======================================================= ===============
 Insertion delay                 492.6 and 474.4 ps at SS on ``clk_n`` and ``clk_s``     signoff_1
-                                against 350 ps, and 393.7 and 352.1 ps at global route  backend_3
-Skew                            170.4 and 144.1 ps at SS against 80 ps                  signoff_1
+                                against 350 ps, and 356.6 and 378.0 ps at global route  backend_6
+Skew                            170.4 and 144.1 ps at SS against 80 ps, and 55.1 and    signoff_1,
+                                61.9 ps at global route                                 backend_6
 Port registers                  ``clk_n`` registers up to 58.3 ps from the mean         signoff_1
                                 against 47.05 ps
 Setup, functional mode          -132.8 ps at SS, and -11.8 ps at ``out0_cell_pass[1]``  signoff_1
@@ -524,8 +525,8 @@ Hold, shift mode                -240.2 to -200.3 ps, and -68.5 ps at ``apb_prdat
 Slew                            358 pins over 320 ps at SS, and clock pins up to        signoff_1
                                 244.7 ps at TT against 60 ps
 Static drop                     3.55% on ``VDD`` and 3.31% on ``VSS`` against 3%        signoff_1
-Hold-repair buffers             9.46% against 9%, and 8.27% at global route             signoff_1,
-                                                                                        backend_3
+Hold-repair buffers             9.46% against 9%, and 3.33% at global route             signoff_1,
+                                                                                        backend_6
 Four-state netlist run          ``in2_credit`` unknown in 611 of 4,091 samples          signoff_1
                                 (0 in hardware), and ``scan_out`` unknown from
                                 power-up, since the chains end on data registers

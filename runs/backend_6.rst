@@ -258,3 +258,57 @@ Hold buffers (% of area)     3.06         3.07         3.33         3.28
 clk_s's 359.0 ps at global route is one register of cell 3_0, whose
 median is 316.3 ps. The three changes went into the flow after this
 trial; the detailed route of this run keeps the tree it was started with.
+
+9 Detailed route
+================
+
+The detailed route started at 00:26 on 12 threads, alone on the machine
+but for the clock trials above (3 or 4 threads each). Its pin access took
+about 11 minutes. The passes, from the router's log:
+
+====== ============ ========== ============ ============== ==============
+Pass   Elapsed      CPU time   Markers      backend_4      Peak memory
+====== ============ ========== ============ ============== ==============
+0      47 min       8.9 h      37,810       36,765         30.4 GB
+1      81 min       15.4 h     7,096        6,491          34.0 GB
+2      62 min       11.6 h     5,739        not run        34.0 GB
+====== ============ ========== ============ ============== ==============
+
+After pass 2 the markers were, by kind and layer (the largest only):
+
+::
+
+    eolKeepOut      M2 2265   M3 211   M4 218
+    EOL             M2 463
+    Metal Spacing   M1 240    M2 122   M3 807   M4 81
+    Short           M2 272    M3 162   M4 71
+    Recheck         M2 255    M3 157
+    CutSpcTbl       V3 103    V4 38    V5 54
+
+No "rect only" marker appeared on M5: with the trunk at the minimum
+width, the 349 of route trial l1 are gone. The rest is the pattern of
+backend_4 and trial l1: M2's end-of-line keep-out between the pins of
+neighbouring cells and M3's spacing above them, which each pass mends
+slowly (7,096 to 5,739 in an hour of 12 threads). The route was still
+in its fourth pass when the session closed and all runs stopped.
+
+10 Placed picture
+=================
+
+``runs/backend_6_placed.png`` was drawn from the placed DEF by ``make
+picture PICTURE_DEF=build/flow/base/place/rxb_placed.def`` (script
+``scripts/layout_picture.py``): banks dark, cells grey, power straps green.
+
+.. image:: backend_6_placed.png
+
+11 What was not run
+===================
+
+The detailed route did not end within the session, so this run has no
+routed database, ECO, extraction, final database, views or sign-off, and
+the correlation of global-route and extracted delay is still unmeasured.
+The clock settings of trial c8h went into the flow after its global
+route and have not been routed in detail. The cell padding trial was
+stopped in its global placement. Where the M2 markers cluster has not
+been read, since the router writes its marker file only every fifth
+pass.

@@ -17,9 +17,10 @@ The picture is the routed design of run backend_2 (413.4 x 108.0 um die),
 which run signoff_1 judged: the eight 256x128 banks stand upright in four
 pairs, each pair around the channel that holds its pipe's buffer logic,
 pipes 0 and 2 in the west half and 3 and 1 in the east half, with the
-descriptor memories at the ends of the outer pairs. The outline, banks and
-pins are the same today; the placed picture of the present RTL is
-`runs/backend_3_placed.png`.
+descriptor memories at the ends of the outer pairs. The outline and banks
+are the same today, and the delivery pins of pipes 2 and 3 now lie beside
+the crossbar; the placed picture of the present RTL and flow is
+`runs/backend_6_placed.png`.
 
 ## Status
 
@@ -31,35 +32,28 @@ each figure names its run.
   FAIL`: 25 checks pass, and slack, clocks, electrical and IR drop stand
   open. It is the last full sign-off run.
 - Run backend_4: the present RTL but one change (commit e30aaf5) and the
-  flow of commit 3fbad80, from an empty `build/` through global route
-  and two passes of the detailed route, which was then stopped, with the
-  stock clock tree. Its placement read -5.3 ps at SS before repair; its
-  global route ended without overflow at -66.5 ps of setup on two crossbar
-  endpoints behind one hold buffer, with hold at FF -3.2 ps, and the
-  detailed route had 6,491 violations after its second pass. It has no
-  final database or sign-off run.
-- Run clock_trials_2: the designed core trunks, their delay balance and
-  the scan reorder (the flow of commit f34b274), built on backend_4's
-  placement through global route (trial t6): setup +0.2 ps and hold met at SS,
-  TT and FF on global-route parasitics, hold buffers at 3.33% of the
-  standard-cell area, medians 9.9 ps apart, but clk_n insertion 398.2 ps
-  and skew 96.2 ps. No trunk has been routed in detail.
+  flow of commit 3fbad80 with the stock clock tree, through global route
+  (no overflow, -66.5 ps of setup) and two passes of the detailed route
+  (6,491 violations), then stopped.
 - Run backend_5: the present RTL and flow from an empty `build/` (commit
-  d43c40b, resumed at f39806e), through the clock tree: 62 minutes from
-  synthesis to the end of the clock stage; clk_n 351.0 and clk_s 359.9 ps
-  of insertion, skew 48.1 and 50.9 ps, medians 1.5 ps apart, setup +0.1
-  ps, hold met, hold buffers 2.89%, on placement parasitics. Its global
-  route did not converge: after three rounds of 30 extra iterations it
-  stopped with an overflow of 66 tracks, 61 of them on M6 over a bank of
-  pipe 2.
-- Runs route_trials_1 and clock_trials_3: larger M2 and M3 reserves do
-  not shorten the detailed route (first pass 10.6 CPU hours and 35,913
-  markers against 10.1 and 36,765); the trunk's global-route insertion
-  miss on clk_n comes from a detour of its west spine in the global
-  route (+47.8 ps at the west cell buffers, -9.0 ps at the others), and
-  taking out the tree builder's root buffer below each tap and gate
-  lowers the insertion by 4 to 9 ps but raises the skew by 9 to 15 ps
-  (an option of the flow, off by default).
+  d43c40b, resumed at f39806e): 62 minutes to the end of the clock stage;
+  its global route stopped after 2 hours with 66 tracks of overflow on M6
+  over a bank of pipe 2, whose delivery pins lay beyond its bank pair.
+- Run backend_6: the flow of commit 8257516, with every pipe's delivery
+  pins between its bank pair and the middle of its edge. Placement read
+  -10.9 ps at SS before repair (backend_5: -77.6 ps) with 8.6% less wire;
+  the global route ended without overflow after 10 extra iterations in
+  4 minutes 42 seconds (918,027 um of wire), at -2.4 ps of setup, hold
+  met at SS, TT and FF, hold buffers 3.33%, and clk_n 356.6 and clk_s
+  378.0 ps of insertion on global-route parasitics. Its detailed route is
+  described under Open below.
+- Clock trials of backend_6 (c8a to c8h): a trunk repeater every 45 um,
+  balance counts rounded down and the default routing rule on the trunk
+  nets (the double-spacing rule sent clk_s's east spine on a 78 um detour
+  in the global route) gave clk_n 334.7 and clk_s 359.0 ps of insertion at
+  global route, setup -1.4 ps, hold met, on backend_6's placement. These
+  three changes are in the flow since commit 652c398; no run of them has
+  been routed in detail.
 
 No run of the present RTL and flow has been routed in detail, extracted
 or signed off. `rxb` is one flat level with no hardened partition, so
@@ -104,30 +98,30 @@ under keys without a colon, the sign-off misses under their check names):
 
 - Sign-off: no run of the present RTL and flow has been signed off. The
   last verdict (signoff_1) is `SIGNOFF FAIL` with slack, clocks,
-  electrical and IR drop open. The `make signoff` of backend_5 from an
-  empty `build/` reached the global route (section on run time below).
+  electrical and IR drop open. The `make signoff` of backend_6 reached
+  the detailed route, which had not ended when the session closed
+  (5,739 markers after its third pass).
 - Setup in the functional mode at SS on signoff_1: -132.8 ps, 208
   endpoints, TNS -4.91 ns, on bank write data through long routed nets;
-  output setup 11.8 ps short at one crossbar output. The trunk flow meets
-  setup at global route (+0.2 ps, t6); the correlation between
+  output setup 11.8 ps short at one crossbar output. The present flow
+  reads -2.4 ps at global route (backend_6); the correlation between
   global-route and extracted delay is not yet measured; `make
   correlation` now tabulates it by net class once a final database
   exists.
 - Hold on signoff_1: -8.2, -22.4 and -38.8 ps at SS, TT and FF in the
   functional mode, -240.2, -210.5 and -200.3 ps in the shift mode and to
-  -68.5 ps at the APB read-data outputs in shift. The trunk flow meets
-  functional hold at global route (+10.2, +9.3, +4.5 ps, t6); the shift
-  balance of nine delay buffers was set for the stock tree and is not
-  yet measured on the trunk.
+  -68.5 ps at the APB read-data outputs in shift. The present flow meets
+  functional hold at global route (+10.0, +10.5, +10.0 ps, backend_6);
+  the shift balance of nine delay buffers was set for the stock tree and
+  is not yet measured on the trunk.
 - Clock trees: insertion over 350 ps and skew over 80 ps on extracted
-  parasitics (signoff_1: clk_n 492.6 and 170.4 ps); on global-route
-  parasitics the trunk reads clk_n 398.2 and 96.2 ps, clk_s 363.0 and
-  61.9 ps, medians 9.9 ps apart (t6). Its balance is struck on placement
-  parasitics; the global route sent clk_n's west spine on a detour that
-  made the west cells 47.8 ps later than estimated (clock_trials_3).
-  On placement parasitics backend_5's tree reads 351.0 and 359.9 ps, at
-  the limit before any wire detour; the balance pads every branch to the
-  latest, which are gated branches at the far west end.
+  parasitics (signoff_1: clk_n 492.6 and 170.4 ps). On global-route
+  parasitics backend_6's trunk reads clk_n 356.6 and 55.1 ps, clk_s
+  378.0 and 61.9 ps, medians 14.0 ps apart; its clk_s east spine took a
+  78 um detour under the double-spacing rule. With the flow's present
+  settings (trial c8h) the global route reads clk_n 334.7 and 33.0 ps,
+  clk_s 359.0 and 60.3 ps (one register; the median is 319.8 ps),
+  medians 0.7 ps apart. No tree has been extracted yet.
 - Clock slew at register pins (signoff_1: 244.7 ps at TT against 60 ps)
   and port skew on clk_n (49.7 to 58.3 ps against 47.05 ps) are not yet
   measured on the trunk.
@@ -138,7 +132,7 @@ under keys without a colon, the sign-off misses under their check names):
   3%; the grid now has more straps at the descriptor memories (own
   estimate 15.7 mV, run grid_trials_1), not yet judged by sign-off.
 - Hold-repair buffers: 9.46% of the cell area on signoff_1 against 9%;
-  3.33% at global route on the trunk with the scan reorder (t6).
+  3.33% at global route on the trunk with the scan reorder (backend_6).
 - Four-state run of the final netlist: both causes found on signoff_1 are
   fixed (commit 205663b) and a synthesised netlist passes, but no final
   netlist with the fix exists yet.
@@ -149,28 +143,23 @@ under keys without a colon, the sign-off misses under their check names):
   `make holdbuf-report`) ran on copies of backend_4's tree and
   global-route databases only, not on a final database. Release 1.0 has
   not been made.
-- Run time: from an empty `build/` the stages took 5, 3, 22, 18 and 57
-  minutes to global route in backend_4, and 5, 3, 29 and 24 minutes to
-  the end of the clock stage in backend_5; the detailed route's first
-  two passes took 63 and 72 minutes beside other runs (backend_4), most
-  markers on M2 from its end-of-line keep-out rule, which larger M2 and
-  M3 reserves did not remove (route_trials_1). `make signoff` does not
-  yet fit five hours.
-- Placed timing at SS before any setup repair: -77.6 ps in backend_5,
-  whose pins are in index order, against the aim of about -47 ps (-5.3
-  ps in backend_4, -25.7 and -18.4 ps in backend_3); placement repair
-  left -3.3 ps.
-- Global route of backend_5: it stopped after 2 hours with 66 tracks
-  of overflow, 61 on M6 over pipe 2's second bank and its descriptor
-  memory, where M6 is the only horizontal layer above the macros and the
-  clock nets (held to M5 to M7) share it. Its placement has 12.6% more
-  global-route wire than backend_4's; the pins in index order (commit
-  b10e286), which moved the delivery ports' data pins by 32 to 39 um on
-  average, are the likely cause, not yet separated by a run. This blocks
-  every later stage of the present flow.
-- Detailed route of the trunk: after two passes of trial l1's route,
-  349 of 6,324 markers are 'rect only' on M5, seen only with the trunk's
-  double-width wires (route_trials_1).
+- Run time: synthesis 5 minutes (backend_5), then floorplan 3,
+  placement 31, clock tree 19 and global route 29 minutes (backend_6);
+  the detailed route's first three passes took 47, 81 and 62 minutes on
+  12 threads (backend_6), 36 CPU hours together. Most markers of the first passes lie on M2, from its
+  end-of-line keep-out rule, which larger M2 and M3 reserves did not
+  remove (route_trials_1) and cell padding could not be tried with (its
+  global placement diverged, backend_6). `make signoff` does not yet fit
+  five hours.
+- Placed timing at SS before any setup repair: -10.9 ps in backend_6
+  against the aim of about -47 ps (-77.6 ps in backend_5, whose delivery
+  pins lay beyond the inner bank pairs); placement repair left -2.8 ps.
+- Detailed route: backend_6's route left 37,810, 7,096 and 5,739
+  markers after its first three passes, most of them M2's end-of-line
+  keep-out and M3's spacing, and had not ended when the session closed,
+  so the present flow has no routed database. The 'rect only' markers of
+  the trunk's double-width wires (route_trials_1) are gone at the minimum
+  width.
 - Size: 72,485 placed cells (backend_4) against the plan's 48,000. The
   base logic (14,061 flip-flops) is about twice the plan's estimate.
 
@@ -186,21 +175,21 @@ and the run that gave it.
 | Cell latency, pin to pin, uncontended | 8 cycles | 7 cycles | bench `test=latency` (signoff_1) |
 | Credit to cell latency | 5 cycles | 3 cycles | bench `test=latency` (signoff_1) |
 | Line and branch coverage | 90% | 100% and 100% | present RTL, `signoff --only coverage` |
-| Mutants caught, all modules and control | 26 of 30, 14 of 20 | 29 of 30 (the survivor is an unreachable term), 18 of 20 | present RTL, `signoff --only mutants` in CI on e226635 |
+| Mutants caught, all modules and control | 26 of 30, 14 of 20 | 30 of 30 and 18 of 20; 29 of 30 (the survivor is an unreachable term) and 18 of 20 | present RTL, `signoff --only mutants` on backend_6's build at 8257516; in CI on e226635 |
 | Gate-level bench, both netlists | every run | 24 of 24 | signoff_1 |
-| Setup at SS, functional mode | 0 ps | -132.8 ps, TNS -4.91 ns (miss); +0.2 ps at global route on the trunk flow | signoff_1; clock_trials_2 t6 |
-| Placed setup at SS, before repair | about -47 ps | -77.6 ps after the pin-order change (miss; -3.3 ps after placement repair); -5.3 ps; -25.7 and -18.4 ps | backend_5; backend_4; backend_3 |
+| Setup at SS, functional mode | 0 ps | -132.8 ps, TNS -4.91 ns (miss); -2.4 ps at global route; -1.4 ps at global route with the present clock settings | signoff_1; backend_6; trial c8h |
+| Placed setup at SS, before repair | about -47 ps | -10.9 ps (-2.8 ps after placement repair); -77.6 ps with the delivery pins beyond the inner pairs | backend_6; backend_5 |
 | Setup at SS, shift mode | 0 ps | +1,823.5 ps | signoff_1 |
-| Hold at SS, TT, FF, functional mode | 0 ps | -8.2, -22.4, -38.8 ps (miss); +10.2, +9.3, +4.5 ps at global route on the trunk flow | signoff_1; clock_trials_2 t6 |
+| Hold at SS, TT, FF, functional mode | 0 ps | -8.2, -22.4, -38.8 ps (miss); +10.0, +10.5, +10.0 ps at global route | signoff_1; backend_6 |
 | Hold at SS, TT, FF, shift mode | 0 ps | -240.2, -210.5, -200.3 ps (miss) | signoff_1 |
-| Insertion delay, clk_n and clk_s | 350 ps | 492.6 and 474.4 ps at SS (miss); 398.2 and 363.0 ps at SS on global-route parasitics (miss); 351.0 and 359.9 ps on placement parasitics | `make checks` in signoff_1; clock_trials_2 t6; backend_5 tree |
-| Skew, clk_n and clk_s | 80 ps | 170.4 and 144.1 ps at SS (miss); 96.2 and 61.9 ps on global-route parasitics; 48.1 and 50.9 ps on placement parasitics | `make checks` in signoff_1; clock_trials_2 t6; backend_5 tree |
-| Median sink latencies matched | 25 ps | 12.3, 16.9, 18.0 ps at SS, TT, FF; 9.9 ps at SS on global-route parasitics | `make checks` in signoff_1; clock_trials_2 t6 |
-| Hold-repair buffers | 9% of cell area | 9.46% (miss); 3.33% at global route on the trunk flow | `make checks` in signoff_1; clock_trials_2 t6 |
-| SLVT share | 32% of cells | 8.52%; 10.0% at global route on the trunk flow | `make checks` in signoff_1; clock_trials_2 t6 |
+| Insertion delay, clk_n and clk_s | 350 ps | 492.6 and 474.4 ps at SS (miss); 356.6 and 378.0 ps at SS on global-route parasitics (miss); 334.7 and 359.0 ps there with the present clock settings (miss on clk_s) | `make checks` in signoff_1; backend_6; trial c8h |
+| Skew, clk_n and clk_s | 80 ps | 170.4 and 144.1 ps at SS (miss); 55.1 and 61.9 ps on global-route parasitics; 33.0 and 60.3 ps there with the present clock settings | `make checks` in signoff_1; backend_6; trial c8h |
+| Median sink latencies matched | 25 ps | 12.3, 16.9, 18.0 ps at SS, TT, FF; 14.0 ps at SS on global-route parasitics; 0.7 ps with the present clock settings | `make checks` in signoff_1; backend_6; trial c8h |
+| Hold-repair buffers | 9% of cell area | 9.46% (miss); 3.33% at global route | `make checks` in signoff_1; backend_6 |
+| SLVT share | 32% of cells | 8.52%; 10.4% at global route | `make checks` in signoff_1; backend_6 |
 | Slew | 320 ps | 358 pins over at SS (miss) | signoff_1 |
 | Clock slew at register pins | 60 ps | 244.7 ps at TT, 576 pins (miss) | signoff_1 |
-| Detailed route | no violation | 0 after 8 passes (backend_2); 6,491 after 2 passes, stopped (backend_4); 6,324 after 2 passes of the trunk's route, stopped, 349 of them 'rect only' on M5 | backend_2; backend_4; route_trials_1 |
+| Detailed route | no violation | 0 after 8 passes (backend_2); 6,491 after 2 passes, stopped (backend_4); 5,739 after 3 passes, not finished (backend_6) | backend_2; backend_4; backend_6 |
 | LVS | clean | pass | signoff_1 |
 | DRC | clean | pass, 93 of 462 windows, stock-block rules not judged | signoff_1 |
 | Static IR drop per rail | 3% | 3.55% VDD, 3.31% VSS (miss); own estimate on the present grid 2.2% VDD | signoff_1; grid_trials_1 |
@@ -209,7 +198,7 @@ and the run that gave it.
 | Scan shift through every chain | 16 chains | 16 of 16 pass, 128 bits each | `make scan-sim` in signoff_1 |
 | Control outputs known after reset | none unknown | none unknown on the RTL and on a synthesised netlist of the present RTL; `in2_credit` and `scan_out` unknown on signoff_1's final netlist (miss) | `make check-xprop` |
 | Utilization at floorplan | 53% | 53.0% of the fixed core | backend_4 |
-| Placed instances | about 48,000 | 72,485 (open) | backend_4 |
+| Placed instances | about 48,000 | 72,925 (open) | backend_6 |
 | Outline | fixed at RTL freeze, die at most 44,650 um2 | die 413.424 x 108.000 um (44,649.8 um2), core 409.104 x 103.680 um | backend_4 |
 
 ## Layout of the repository
@@ -246,7 +235,10 @@ a line `N passed, N failed in S s`. A local run on a clean clone with an empty `
 e226635) took 2,540 s: the function checks 520 s beside the flow's 2,273 s
 of synthesis and placement, with a global route on the same machine, and
 `signoff run --early` 256 s. Placement is most of it, against the aim of
-20 minutes.
+20 minutes. For commit 8257516 the same steps ran on backend_6's build
+rather than on a clean clone (floorplan and scan check 11 of 11,
+`--early` 5 of 5, and the function checks 5 of 5 with 30 of 30 mutants
+over all modules and 18 of 20 in control).
 
 `make signoff` builds every stage from the committed files (synthesis,
 floorplan, placement, clock tree, global and detailed route, the
@@ -256,9 +248,9 @@ buffers by class, corner and mode, clock figures, SLVT share, four-state
 run, view checks, floorplan and scan targets, with their self-tests) and
 then `signoff run signoff/rxb.toml` in both modes at every corner.
 In run signoff_1 the sign-off part took 60 minutes at `-j 8`
-(now 12 jobs); from an empty `build/` the stages add about five hours,
-of which the detailed route is about three (runs backend_2 and
-backend_4). `SIGNOFF_RECORD=1 make signoff` also writes the run's main
+(now 12 jobs); from an empty `build/` the stages through global route
+take about 90 minutes, and the detailed route of backend_6 had not ended
+after three passes and over three hours. `SIGNOFF_RECORD=1 make signoff` also writes the run's main
 figures to `runs/signoff.csv` (through `signoff run --record`), which
 sign-off's record check then holds later runs to.
 
