@@ -289,8 +289,10 @@ No "rect only" marker appeared on M5: with the trunk at the minimum
 width, the 349 of route trial l1 are gone. The rest is the pattern of
 backend_4 and trial l1: M2's end-of-line keep-out between the pins of
 neighbouring cells and M3's spacing above them, which each pass mends
-slowly (7,096 to 5,739 in an hour of 12 threads). The route was still
-in its fourth pass when the session closed and all runs stopped.
+slowly (7,096 to 5,739 in an hour of 12 threads). The route was
+stopped at the start of its fourth pass, after 3 hours 20 minutes, to
+free the machine for a run of the project's CI: at the rate of pass 2
+it was hours from ending.
 
 10 Placed picture
 =================
@@ -304,7 +306,7 @@ picture PICTURE_DEF=build/flow/base/place/rxb_placed.def`` (script
 11 What was not run
 ===================
 
-The detailed route did not end within the session, so this run has no
+The detailed route was stopped before it ended, so this run has no
 routed database, ECO, extraction, final database, views or sign-off, and
 the correlation of global-route and extracted delay is still unmeasured.
 The clock settings of trial c8h went into the flow after its global

@@ -74,7 +74,7 @@ clock c8a   cts, trial   --        --        --         --        --    --      
 backend_6   global route -2.4      -0.005    +10.0      0         --    12,198.6       205663b, repaired                28 min
 clock c8h   cts, repair  -6.5      -0.013    -1.0       --        --    12,106.9       205663b, step 45, no rule        about 26 min
 clock c8h   global route -1.4      -0.004    +10.0      0         --    12,177.1       205663b, step 45, no rule        about 50 min
-backend_6   route pass 2 --        --        --         --        5739  12,198.6       205663b, not finished            3 h 19 min
+backend_6   route pass 2 --        --        --         --        5739  12,198.6       205663b, stopped in pass 3       3 h 20 min
 =========== ============ ========= ========= ========== ========= ===== ============== ================================ ============
 
 2 Records

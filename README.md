@@ -99,8 +99,8 @@ under keys without a colon, the sign-off misses under their check names):
 - Sign-off: no run of the present RTL and flow has been signed off. The
   last verdict (signoff_1) is `SIGNOFF FAIL` with slack, clocks,
   electrical and IR drop open. The `make signoff` of backend_6 reached
-  the detailed route, which had not ended when the session closed
-  (5,739 markers after its third pass).
+  the detailed route, which was stopped after its third pass with 5,739
+  markers.
 - Setup in the functional mode at SS on signoff_1: -132.8 ps, 208
   endpoints, TNS -4.91 ns, on bank write data through long routed nets;
   output setup 11.8 ps short at one crossbar output. The present flow
@@ -156,8 +156,8 @@ under keys without a colon, the sign-off misses under their check names):
   pins lay beyond the inner bank pairs); placement repair left -2.8 ps.
 - Detailed route: backend_6's route left 37,810, 7,096 and 5,739
   markers after its first three passes, most of them M2's end-of-line
-  keep-out and M3's spacing, and had not ended when the session closed,
-  so the present flow has no routed database. The 'rect only' markers of
+  keep-out and M3's spacing; it was stopped there, hours from ending, so
+  the present flow has no routed database. The 'rect only' markers of
   the trunk's double-width wires (route_trials_1) are gone at the minimum
   width.
 - Size: 72,485 placed cells (backend_4) against the plan's 48,000. The
@@ -249,8 +249,8 @@ run, view checks, floorplan and scan targets, with their self-tests) and
 then `signoff run signoff/rxb.toml` in both modes at every corner.
 In run signoff_1 the sign-off part took 60 minutes at `-j 8`
 (now 12 jobs); from an empty `build/` the stages through global route
-take about 90 minutes, and the detailed route of backend_6 had not ended
-after three passes and over three hours. `SIGNOFF_RECORD=1 make signoff` also writes the run's main
+take about 90 minutes, and the detailed route of backend_6 was far from
+ending after three passes and 3 hours 20 minutes. `SIGNOFF_RECORD=1 make signoff` also writes the run's main
 figures to `runs/signoff.csv` (through `signoff run --record`), which
 sign-off's record check then holds later runs to.
 
