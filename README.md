@@ -231,14 +231,11 @@ It runs `signoff run signoff/rxb.toml --only
 lock,design,bench,coverage,mutants` beside the flow through global
 placement (`make place`), then the floorplan and scan check with its
 self-test and `signoff run --early` on the placed database, and ends with
-a line `N passed, N failed in S s`. A local run on a clean clone with an empty `HOME` (commit
-e226635) took 2,540 s: the function checks 520 s beside the flow's 2,273 s
-of synthesis and placement, with a global route on the same machine, and
-`signoff run --early` 256 s. Placement is most of it, against the aim of
-20 minutes. For commit 8257516 the same steps ran on backend_6's build
-rather than on a clean clone (floorplan and scan check 11 of 11,
-`--early` 5 of 5, and the function checks 5 of 5 with 30 of 30 mutants
-over all modules and 18 of 20 in control).
+a line `N passed, N failed in S s`. A local run on a clean clone with
+an empty `HOME` (commit 9e6e6fb) passed 5 of 5 in 2,695 s: the function
+checks 487 s beside the flow's 2,490 s of synthesis and placement, and
+`signoff run --early` 198 s. Placement is most of it, against the aim of
+20 minutes.
 
 `make signoff` builds every stage from the committed files (synthesis,
 floorplan, placement, clock tree, global and detailed route, the
