@@ -51,6 +51,8 @@ CTS_INPUTS     = $(CTS_CONFIG) flow/rxb_flow.sdc constraints/rxb_func.sdc \
                  flow/cts_pre.tcl flow/cts_post.tcl flow/cts_repair.tcl flow/clock_trunk.tcl \
                  flow/clock_balance.tcl flow/scan_reorder.tcl
 ROUTE_INPUTS   = flow/config.mk flow/route_pre_grt.tcl flow/route_post_grt.tcl
+# The detailed route reads these as well; the global route does not.
+DRT_INPUTS     = $(ROUTE_INPUTS) flow/detail_route.tcl
 FINAL_INPUTS   = flow/config.mk flow/final_pre.tcl flow/final_post.tcl
 
 # A stage redoes when the hash of its inputs, and of the stage before,
@@ -157,8 +159,8 @@ cts: $(PLACED)
 ROUTE_WNS_LIMIT ?= -50
 
 # The detailed router runs alone and scales with threads, so it takes
-# more than the other stages. Its count is pinned in the stage's hash.
-ROUTE_CORES    ?= 12
+# all cores but one. Its count is pinned in the stage's hash.
+ROUTE_CORES    ?= 14
 
 grt: cts
 	@$(call inputs_hash,$(STAMPS)/cts $(ROUTE_INPUTS)); \
@@ -173,7 +175,7 @@ grt: cts
 	fi
 
 route: grt
-	@$(call inputs_hash,$(STAMPS)/grt $(ROUTE_INPUTS) <(echo $(ROUTE_CORES))); \
+	@$(call inputs_hash,$(STAMPS)/grt $(DRT_INPUTS) <(echo $(ROUTE_CORES))); \
 	if $(call stamp_current,$(RESULTS)/5_route.odb,route); then \
 	  echo "route: up to date"; \
 	else \
@@ -183,7 +185,10 @@ route: grt
 	    exit 1; \
 	  fi; \
 	  rm -f $(STAMPS)/route $(STAMPS)/eco $(STAMPS)/final $(STAMPS)/views; \
-	  $(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route; \
+	  rm -f $(RESULTS)/5_2_route.odb; \
+	  $(ORFS) NUM_CORES=$(ROUTE_CORES) RUN_LOG_NAME_STEM=5_2_route run \
+	    RUN_SCRIPT=$(CURDIR)/flow/detail_route.tcl; \
+	  test -f $(RESULTS)/5_2_route.odb; \
 	  $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc; \
 	  $(call stamp_write,route); \
 	fi
