@@ -116,22 +116,26 @@ Each core clock pin is a sink of the chip's balanced tree with the block's
 own insertion delay. The chip's tree must drive the pin early by the mean
 register arrival below, so that the block's registers are clocked together
 with the registers of the neighbouring pipes. The Liberty views carry the
-delay in their arcs, which start at the clock pin. The figures of the last
-recorded runs are listed below, each with its run. Runs signoff_1 and
-backend_2 hold the frozen RTL on extracted parasitics, and backend_3 the
-present RTL at global route. The next sign-off run replaces them.
+delay in their arcs, which start at the clock pin. The figures below come
+from run backend_7, the present RTL and flow on its final database: the
+latest and median register by the project's clock checks on that
+database's extraction, the arrivals by sign-off's clock-arrival figures
+(``clock_arrival_CLOCK_MODE_CORNER_ns`` in its report) of the same
+database, read as it gives them. The block is not signed off yet, so the next sign-off run may
+change them.
 
 =============================== ========== ========== ========== ==================================
 Figure, ps                      SS         TT         FF         Run
 =============================== ========== ========== ========== ==================================
-``clk_n`` latest register       492.6      394.4      343.8      signoff_1, project checks
-``clk_s`` latest register       474.4      378.5      329.8      signoff_1, project checks
-``clk_n`` mean register arrival 353.1      273.7      233.0      signoff_1, sign-off port skew
-``clk_n`` median register       385.3                            backend_2, final report
-``clk_s`` median register       373.0                            backend_2, final report
-``clk_apb`` latest register     373.3                            backend_2, final report
-``clk_n`` latest register       393.7                            backend_3, global route
-``clk_s`` latest register       352.1                            backend_3, global route
+``clk_n`` latest register       332.2      261.3      231.3      backend_7, project checks
+``clk_s`` latest register       363.3      291.4      254.2      backend_7, project checks
+``clk_n`` median register       311.5                            backend_7, final report
+``clk_s`` median register       320.0                            backend_7, final report
+``clk_apb`` median register     275.4                            backend_7, final report
+``clk_n`` clock arrival         288.0      228.2      197.5      backend_7, sign-off figures
+``clk_s`` clock arrival         297.5      234.3      201.4      backend_7, sign-off figures
+``clk_apb`` clock arrival       259.9      202.2      172.5      backend_7, sign-off figures
+``scan_clk`` clock arrival      497.5      384.4      323.0      backend_7, sign-off, shift mode
 =============================== ========== ========== ========== ==================================
 
 4 Port budgets
@@ -229,8 +233,9 @@ fakeram_256x128     cell buffer bank          8       5 mW       40 mW
 fakeram7_64x28      descriptor memory         4       1 mW       4 mW
 =================== ========================= ======= ========== ==========
 
-The static drop measured so far is listed below. The block drew 111.0 mW
-on the workload in run signoff_1, 80.1 mW of it in the SRAMs.
+The static drop measured so far is listed below. The block drew 112.1 mW
+on the workload in run backend_7, 80.0 mW of it in the SRAMs (111.0 and
+80.1 mW in run signoff_1).
 
 ============================================= ======== ====== ===============
 Figure                                        Drop     Share  Run
@@ -238,6 +243,7 @@ Figure                                        Drop     Share  Run
 ``VDD``, sign-off                             24.8 mV  3.55%  signoff_1
 ``VSS``, sign-off                             23.2 mV  3.31%  signoff_1
 ``VDD``, present grid, own estimate           15.7 mV  2.2%   grid_trials_1
+worst rail, present grid, sign-off            12.6 mV  1.81%  backend_7
 ============================================= ======== ====== ===============
 
 Each worst point lies at the descriptor memory of pipe 0, near the south
@@ -478,58 +484,49 @@ functional and the shift mode, each under its own sign-off SDC. The
 specification's limit is 9% of the standard-cell area, and the check
 ``check-holdbuf`` fails at any corner above it.
 
-The table below has the report's columns, with the figures of the last
-recorded runs until the next sign-off run fills it. A dash marks a figure
-that no recorded run gives.
+The table below is the report's, from the final database of run backend_7
+(``make holdbuf-report``, written by make from that database). Each worst
+hold slack is the worst left at the class's endpoints in that mode; the
+total row gives each mode's worst over the whole block.
 
 ================= ======= ========== ====== ======================== ========================== ===============
 Class             Cells   Area um2   Share  Hold, func, ps           Hold, shift, ps            Run
-                                     %      SS / TT / FF             SS / TT / FF
+                  SS      SS         %, SS  SS / TT / FF             SS / TT / FF
 ================= ======= ========== ====== ======================== ========================== ===============
-``cross_domain``  -       -          -      -                        -                          -
-``macro``         -       328        2.57   -                        -                          signoff_1, SS
-``scan``          -       721        5.66   -                        -                          signoff_1, SS
-``io``            -       -          -      -                        -                          -
-``clock_gate``    -       -          -      -                        -                          -
-``same_clock``    -       -          -      -                        -                          -
-``other``         -       -          -      -                        -                          -
-``untimed``       -       -          -      -                        -                          -
+``cross_domain``  74      7.6        0.06   76.9 / 37.1 / 10.7       83.0 / 45.0 / 19.3         backend_7
+``macro``         2,645   269.9      2.21   68.1 / 34.2 / 9.5        68.1 / 34.2 / 9.5          backend_7
+``scan``          780     79.6       0.65   72.1 / 38.4 / 16.0       72.1 / 38.4 / 16.0         backend_7
+``io``            129     13.2       0.11   89.6 / 67.1 / 35.3       12.8 / -1.5 / -13.8        backend_7
+``clock_gate``    0       0.0        0.00   -                        -                          backend_7
+``same_clock``    432     44.1       0.36   60.7 / 30.5 / 11.2       60.7 / 30.5 / 11.2         backend_7
+``other``         0       0.0        0.00   -                        -                          backend_7
+``untimed``       0       0.0        0.00   -                        -                          backend_7
+total             4,060   414.4      3.40   7.6 / 13.8 / 8.7         -77.7 / -63.0 / -61.4      backend_7
 total             11,821  1,206.2    9.46   -8.2 / -22.4 / -38.8     -240.2 / -210.5 / -200.3   signoff_1
-total             10,201  1,040.9    8.27   +5.7 / +9.7 / +0.7       -                          backend_3
 ================= ======= ========== ====== ======================== ========================== ===============
 
-The totals of signoff_1 are those of the database it judged (backend_2),
-with sign-off's hold slack over the whole block. The totals of backend_3
-are at global route, in the flow's own timing of the functional mode with
-``scan_en`` free.
+The class of a cell follows the endpoint it protects at each corner, so
+the counts move a little between corners (macro inputs 2,817 at TT and
+2,926 at FF); the total is 4,060 cells and 3.40% at every corner. The
+shift-mode total is worse than every class's, so its worst endpoints are
+ones that no repair cell protects. The totals of signoff_1 are those of the database it
+judged (backend_2).
 
 11 Open items
 =============
 
-The block is not signed off. The present RTL and flow have no routed
-database yet, and the figures above come from the runs named with them.
-The items still open are listed below.
+The block is not signed off. The figures above come from the runs named
+with them; the items still open after run backend_7 are listed below.
 
 =============================== ======================================================= ===============
 Item                            State                                                   Run
 =============================== ======================================================= ===============
-Insertion delay                 492.6 and 474.4 ps at SS on ``clk_n`` and ``clk_s``     signoff_1
-                                against 350 ps, and 356.6 and 378.0 ps at global route  backend_6
-Skew                            170.4 and 144.1 ps at SS against 80 ps, and 55.1 and    signoff_1,
-                                61.9 ps at global route                                 backend_6
-Port registers                  ``clk_n`` registers up to 58.3 ps from the mean         signoff_1
-                                against 47.05 ps
-Setup, functional mode          -132.8 ps at SS, and -11.8 ps at ``out0_cell_pass[1]``  signoff_1
-Hold, functional mode           -8.2, -22.4 and -38.8 ps at SS, TT and FF               signoff_1
-Hold, shift mode                -240.2 to -200.3 ps, and -68.5 ps at ``apb_prdata``     signoff_1
-Slew                            358 pins over 320 ps at SS, and clock pins up to        signoff_1
-                                244.7 ps at TT against 60 ps
-Static drop                     3.55% on ``VDD`` and 3.31% on ``VSS`` against 3%        signoff_1
-Hold-repair buffers             9.46% against 9%, and 3.33% at global route             signoff_1,
-                                                                                        backend_6
-Four-state netlist run          ``in2_credit`` unknown in 611 of 4,091 samples          signoff_1
-                                (0 in hardware), and ``scan_out`` unknown from
-                                power-up, since the chains end on data registers
-                                without a reset
-Views                           Liberty, LEF and SPEF of the frozen RTL only            signoff_1
+Insertion delay                 ``clk_s`` 363.3 ps at SS at one register against        backend_7
+                                350 ps (median 320.0 ps)
+Setup, functional mode          -0.4 ps at SS on two endpoints                          backend_7
+Hold, shift mode                -77.7, -63.0 and -61.4 ps at SS, TT and FF              backend_7
+Slew                            five ``scan_mode`` leaf-buffer inputs, up to 834 ps     backend_7
+                                at SS against 320 ps
+Views                           built from backend_7's final database, which is not     backend_7
+                                signed off
 =============================== ======================================================= ===============

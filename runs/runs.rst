@@ -75,6 +75,12 @@ backend_6   global route -2.4      -0.005    +10.0      0         --    12,198.6
 clock c8h   cts, repair  -6.5      -0.013    -1.0       --        --    12,106.9       205663b, step 45, no rule        about 26 min
 clock c8h   global route -1.4      -0.004    +10.0      0         --    12,177.1       205663b, step 45, no rule        about 50 min
 backend_6   route pass 2 --        --        --         --        5739  12,198.6       205663b, stopped in pass 3       3 h 20 min
+backend_7   place        -10.9     -0.090    not run    see rec.  --    10,945.1       205663b, flow fda9f19            13 min
+backend_7   place repair -2.8      -0.003    not run    --        --    10,945.1       205663b                          in place
+backend_7   cts, repair  -6.5      -0.013    -1.0       --        --    12,106.9       205663b, as trial c8h            8 min
+backend_7   global route -1.4      -0.004    +10.0      0         --    12,177.1       205663b, repaired                14 min
+backend_7   route        --        --        --         --        0     12,177.1       205663b, 7 passes, own schedule  77 min
+backend_7   eco          -0.4      -0.0006   +8.7       --        0     12,194.5       205663b, 450 nets rerouted       66 min
 =========== ============ ========= ========= ========== ========= ===== ============== ================================ ============
 
 2 Records
@@ -123,3 +129,7 @@ backend_6   route pass 2 --        --        --         --        5739  12,198.6
   route from 66 tracks of overflow to none, the trunk at minimum width,
   the cell padding trial p8 and the clock trials c8a to c8d, through the
   detailed route.
+* backend_7.rst: the present flow from an empty build folder through
+  the detailed route by the flow's own pass schedule (no marker left
+  after seven passes), the first ECO on rxb's routed database, the final
+  database and sign-off.
