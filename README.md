@@ -129,7 +129,7 @@ under keys without a colon, the sign-off misses under their check names):
 - Size: 80,800 placed cells (backend_7) against the plan's 48,000. The
   base logic (14,061 flip-flops) is about twice the plan's estimate.
 - CI took 20 minutes (1,203 s, local run on 6a2f020) on this machine,
-  at the aim of 20; on the previous machine it took 45. Placement is most
+  just over the aim of 20; on the previous machine it took 45. Placement is most
   of it, and no step has been cut or run beside another since.
 
 ## Targets and results
