@@ -211,14 +211,20 @@ export RXB_LAYER_ADJUSTMENT    = M2 0.40 M3 0.25 M4 0.10 M5 0.00 M6 0.00 M7 0.00
 export RXB_CLOCK_ROUTING_LAYERS = M5-M7
 
 # BUFx2 cells ahead of the clk_apb mux's scan input, which delay that
-# tree in shift mode alone (route_pre_grt.tcl). On the tree of backend_3,
-# with placement parasitics, the clk_apb tree's median sink arrives
-# 63/48/39 ps before the core trees' at SS/TT/FF. On backend_2 the same
-# estimate read 110/80/64 ps and sign-off's extraction 231/185/161 ps, so
-# about 133/110/98 ps are expected after routing. Ten BUFx2 moved the
-# tree by 181/99/55 ps there (run eco_1, trial eco2); nine leave it about
-# 30 ps late at SS and 20 and 50 ps early at TT and FF.
-export RXB_SHIFT_BALANCE       = 9
+# tree in shift mode alone (route_pre_grt.tcl). Nine were set for the
+# stock tree. On the trunk of backend_7, sign-off's extraction shows the
+# clk_apb tree late instead: its registers capture from core registers
+# with hold missed by up to 77.7/45.3/27.0 ps at SS/TT/FF (285 endpoints
+# at SS), while the paths the other way keep over 150 ps at SS and miss
+# by 17.4 ps at FF on two synchroniser inputs. Each BUFx2 of the row adds
+# about 25 ps at SS. Four fewer move the tree about 100 ps earlier at SS,
+# which leaves about 20 ps on the core-to-clk_apb paths at every corner;
+# the two synchroniser inputs at FF are left to hold repair.
+export RXB_SHIFT_BALANCE       = 5
+
+# Longest stretch along x of each net in the scan_mode root's chain of
+# repeaters (route_pre_grt.tcl)
+export RXB_SCAN_MODE_SPAN      = 60
 
 # ======================================================================
 # Finishing
