@@ -197,20 +197,25 @@ route: grt
 # Post-route ECO
 # ======================================================================
 
-# The ECO (flow/eco.tcl) reads the routed database and writes 5_eco.odb,
-# repaired on extracted parasitics with only the changed nets routed
-# again, or the routed database itself when no slack is missed. Its
-# detailed route runs on ROUTE_CORES threads, like the routing stage.
-ECO_INPUTS     = flow/config.mk flow/eco.tcl flow/cts_repair.tcl
+# The ECO (flow/eco.tcl) runs twice. The functional session reads the
+# routed database and writes 5_eco_func.odb, repaired on extracted
+# parasitics with only the changed nets routed again, and the shift
+# session repairs that database's shift-mode hold into 5_eco.odb. A
+# session with no slack missed passes its database on unchanged. The
+# detailed routes run on ROUTE_CORES threads, like the routing stage.
+ECO_INPUTS     = flow/config.mk flow/eco.tcl flow/cts_repair.tcl constraints/rxb_shift.sdc
 
 eco: route
 	@$(call inputs_hash,$(STAMPS)/route $(ECO_INPUTS) <(echo $(ROUTE_CORES))); \
 	if $(call stamp_current,$(RESULTS)/5_eco.odb,eco); then \
 	  echo "eco: up to date"; \
 	else \
-	  rm -f $(STAMPS)/eco $(STAMPS)/final $(STAMPS)/views $(RESULTS)/5_eco.odb; \
-	  $(ORFS) NUM_CORES=$(ROUTE_CORES) RXB_ECO_CORES=$(ROUTE_CORES) RUN_LOG_NAME_STEM=5_4_eco run \
-	    RUN_SCRIPT=$(CURDIR)/flow/eco.tcl; \
+	  rm -f $(STAMPS)/eco $(STAMPS)/final $(STAMPS)/views $(RESULTS)/5_eco_func.odb $(RESULTS)/5_eco.odb; \
+	  $(ORFS) NUM_CORES=$(ROUTE_CORES) RXB_ECO_CORES=$(ROUTE_CORES) RXB_ECO_MODE=func \
+	    RUN_LOG_NAME_STEM=5_4_eco_func run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl; \
+	  test -f $(RESULTS)/5_eco_func.odb; \
+	  $(ORFS) NUM_CORES=$(ROUTE_CORES) RXB_ECO_CORES=$(ROUTE_CORES) RXB_ECO_MODE=shift \
+	    RUN_LOG_NAME_STEM=5_5_eco_shift run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl; \
 	  test -f $(RESULTS)/5_eco.odb; \
 	  $(call stamp_write,eco); \
 	fi

@@ -3,8 +3,23 @@
 # Timing ECO on the routed database
 # ----------------------------------------------------------------------
 
+# The ECO runs once for each mode (RXB_ECO_MODE): the functional session
+# repairs the routed database, and the shift session repairs the hold of
+# that result in shift mode, which no earlier stage times.
+set eco_mode $::env(RXB_ECO_MODE)
+set input  [dict get {func 5_route.odb shift 5_eco_func.odb} $eco_mode]
+set output [dict get {func 5_eco_func.odb shift 5_eco.odb} $eco_mode]
+
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+if {$eco_mode eq "func"} {
+  load_design $input 5_route.sdc
+} else {
+  # The shift SDC sets its port budgets against the tree's arrivals, so
+  # it is read once the parasitics are.
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db $::env(RESULTS_DIR)/$input
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
 source $::env(RXB_FLOW)/cts_repair.tcl
 
 set_dont_use $::env(DONT_USE_CELLS)
@@ -33,8 +48,13 @@ proc rxb_eco_extract {database name} {
   }
 }
 
-rxb_eco_extract 5_route.odb 5_eco_before
-rxb_report_slack "eco: before"
+rxb_eco_extract $input [file rootname $input]
+if {$eco_mode eq "shift"} {
+  set ::clock_tree_built 1
+  read_sdc $::env(RXB_ROOT)/constraints/rxb_shift.sdc
+  set_propagated_clock [all_clocks]
+}
+rxb_report_slack "eco $eco_mode: before"
 
 # With no slack missed the routed database passes on unchanged.
 set missed 0
@@ -42,8 +62,8 @@ foreach {scene side} {WC max WC min TC min BC min} {
   if {[sta::worst_slack -$side -scene $scene] < 0} { set missed 1 }
 }
 if {!$missed} {
-  file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_eco.odb
-  utl::report "eco: no slack missed, routed database passed on"
+  file copy -force $::env(RESULTS_DIR)/$input $::env(RESULTS_DIR)/$output
+  utl::report "eco $eco_mode: no slack missed, $input passed on"
   exit
 }
 
@@ -160,13 +180,30 @@ proc rxb_mend_hold {count} {
 
 # scan_mode buffering and the shift-mode balance are made before routing
 # (cts_post.tcl, route_pre_grt.tcl).
-rxb_split_clock_leaves 60
+if {$eco_mode eq "func"} {
+  rxb_split_clock_leaves 60
 
-# Slew and capacitance on the extracted parasitics: sign-off read 358
-# slew misses at SS on routed nets of weak drivers (run backend_2).
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+  # Slew and capacitance on the extracted parasitics: sign-off read 358
+  # slew misses at SS on routed nets of weak drivers (run backend_2).
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
 
-rxb_repair_setup_hold
+  # On backend_7 setup repair reached +0.02 ps in the session, and the
+  # rerouted nets read -0.4 ps on extraction afterwards. Setup is repaired
+  # to a margin of 5 ps here.
+  set ::env(SETUP_SLACK_MARGIN) 5
+  rxb_repair_setup_hold
+} else {
+  # Shift mode misses hold on paths that functional mode does not time
+  # or times against another clock: scan inputs and scan_en, functional
+  # inputs into the intake registers, and crossings between the clk_apb
+  # and core trees. Their functional setup slack is large, since the
+  # crossings are bounded by one core period and the inputs arrive 380 ps
+  # into it, so the session times shift mode alone.
+  set delay_cells [lmap name $::env(HOLD_DELAY_CELLS) { string cat */ $name }]
+  unset_dont_use $delay_cells
+  repair_timing_helper -hold
+  set_dont_use $delay_cells
+}
 rxb_mend_hold 40
 
 # Cells that kept their master and place are locked, so that only new
@@ -212,7 +249,7 @@ foreach inst [$block getInsts] {
     dict set reroute [$net getName] $net
   }
 }
-utl::report "eco: [dict size $reroute] nets changed by the edits"
+utl::report "eco $eco_mode: [dict size $reroute] nets changed by the edits"
 
 # The incremental route guides the nets that the edits dirtied and strips
 # their wires. Every other net keeps its guides and wires.
@@ -228,22 +265,73 @@ dict for {name net} $reroute {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-utl::report "eco: [dict size $reroute] nets to reroute"
+utl::report "eco $eco_mode: [dict size $reroute] nets to reroute"
 
 # The detailed router scales with threads, as in the routing stage
 if {[info exists ::env(RXB_ECO_CORES)]} {
   set_thread_count $::env(RXB_ECO_CORES)
 }
 
-# Nets with wires are kept as they are through the first passes, so the
-# router routes only the nets without. A pin whose access the kept wires
-# block stops it with DRT-1231, on a net that the edits did not touch:
-# the wires of every net on that pin's cell then go too, and the router
-# runs again.
+# In its incremental mode the router keeps every net that has wires and
+# routes the others. Its stock schedule runs three such passes over every
+# window of the block before any that mends markers: on backend_7's 450
+# nets they took 17, 18 and 10 minutes and left 2,593, 1,595 and 1,588
+# markers, and the first DRC pass then took 1,588 to 69 in 10 minutes.
+# One incremental pass is run here, then the router's table from its
+# first DRC pass on, whose passes route again only the nets of the
+# windows with markers.
+proc rxb_eco_route {} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_${::eco_mode}_drc.rpt -verbose 1 -single_step_dr
+
+  # Window size, offset, maze iterations, DRC, marker and fixed-shape
+  # costs, marker decay, rip-up mode (0 DRC, 1 all, 2 near DRC, 3
+  # incremental) and whether to follow the guides. After the incremental
+  # pass the list is the router's own table from its first DRC pass on,
+  # as in detail_route.tcl.
+  set s 8
+  set m 32
+  set passes [list [list 7 0 3 $s 0 $s 0.95 3 1]]
+  foreach {offsets drc marker fixed} [list \
+      {0 -1 -2 -3 -4 -5 -6} $s               $m               [expr {2 * $s}] \
+      {0 -1 -2 -3 -4}       [expr {2 * $s}] $m               [expr {3 * $s}] \
+      {-5 -6}               [expr {2 * $s}] $m               [expr {4 * $s}]] {
+    foreach offset $offsets { lappend passes [list 7 $offset 8 $drc $marker $fixed 0.95 0 0] }
+  }
+  lappend passes [list 7 -3 8 $s $m [expr {4 * $s}] 0.95 1 0]
+  foreach {offsets drc marker fixed} [list \
+      {0 -1}                [expr {4 * $s}] $m               [expr {4 * $s}] \
+      {-2 -3 -4}            [expr {4 * $s}] $m               [expr {10 * $s}]] {
+    foreach offset $offsets { lappend passes [list 7 $offset 8 $drc $marker $fixed 0.95 0 0] }
+  }
+  lappend passes [list 7 -5 8 $s $m [expr {10 * $s}] 0.95 2 0]
+  lappend passes [list 7 -6 8 [expr {4 * $s}] $m [expr {10 * $s}] 0.95 0 0]
+  lappend passes [list 5 -2 8 $s $m [expr {10 * $s}] 0.95 1 0]
+  foreach offset {0 -1 -2 -3} {
+    lappend passes [list 7 $offset 8 [expr {8 * $s}] [expr {2 * $m}] [expr {10 * $s}] 0.95 0 0]
+  }
+  lappend passes [list 7 -4 8 $s $m [expr {50 * $s}] 0.95 2 0]
+  foreach offset {-5 -6} {
+    lappend passes [list 7 $offset 8 [expr {8 * $s}] [expr {2 * $m}] [expr {50 * $s}] 0.95 0 0]
+  }
+
+  set start [clock seconds]
+  foreach pass $passes {
+    set t0 [clock seconds]
+    drt::step_dr {*}$pass
+    set markers [drt::detailed_route_num_drvs]
+    utl::report [format "eco %s: route pass (%s) left %d markers in %d s, %d s in all" $::eco_mode \
+      [join $pass] $markers [expr {[clock seconds] - $t0}] [expr {[clock seconds] - $start}]]
+    if {$markers == 0} break
+  }
+  drt::step_end
+}
+
+# A pin whose access the kept wires block stops the router with DRT-1231,
+# on a net that the edits did not touch: the wires of every net on that
+# pin's cell then go too, and the router runs again.
 for {set attempt 1} {1} {incr attempt} {
   set failed [catch {
-    tee -variable drt_log [list detailed_route \
-      -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
+    tee -variable drt_log rxb_eco_route
   } message]
   if {!$failed} break
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $drt_log]
@@ -267,7 +355,7 @@ for {set attempt 1} {1} {incr attempt} {
 
 set violations [drt::detailed_route_num_drvs]
 if {$violations > 0} {
-  utl::error FLW 961 "eco: $violations routing violations left, see 5_eco_drc.rpt"
+  utl::error FLW 961 "eco: $violations routing violations left, see 5_eco_${eco_mode}_drc.rpt"
 }
 utl::report "eco: [dict size $reroute] nets rerouted without violation"
 
@@ -279,7 +367,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-orfs_write_db $::env(RESULTS_DIR)/5_eco.odb
+orfs_write_db $::env(RESULTS_DIR)/$output
 
-rxb_eco_extract 5_eco.odb 5_eco_after
-rxb_report_slack "eco: after"
+rxb_eco_extract $output [file rootname $output]
+rxb_report_slack "eco $eco_mode: after"
