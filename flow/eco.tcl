@@ -272,66 +272,17 @@ if {[info exists ::env(RXB_ECO_CORES)]} {
   set_thread_count $::env(RXB_ECO_CORES)
 }
 
-# In its incremental mode the router keeps every net that has wires and
-# routes the others. Its stock schedule runs three such passes over every
-# window of the block before any that mends markers: on backend_7's 450
-# nets they took 17, 18 and 10 minutes and left 2,593, 1,595 and 1,588
-# markers, and the first DRC pass then took 1,588 to 69 in 10 minutes.
-# One incremental pass is run here, then the router's table from its
-# first DRC pass on, whose passes route again only the nets of the
-# windows with markers.
-proc rxb_eco_route {} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_${::eco_mode}_drc.rpt -verbose 1 -single_step_dr
-
-  # Window size, offset, maze iterations, DRC, marker and fixed-shape
-  # costs, marker decay, rip-up mode (0 DRC, 1 all, 2 near DRC, 3
-  # incremental) and whether to follow the guides. After the incremental
-  # pass the list is the router's own table from its first DRC pass on,
-  # as in detail_route.tcl.
-  set s 8
-  set m 32
-  set passes [list [list 7 0 3 $s 0 $s 0.95 3 1]]
-  foreach {offsets drc marker fixed} [list \
-      {0 -1 -2 -3 -4 -5 -6} $s               $m               [expr {2 * $s}] \
-      {0 -1 -2 -3 -4}       [expr {2 * $s}] $m               [expr {3 * $s}] \
-      {-5 -6}               [expr {2 * $s}] $m               [expr {4 * $s}]] {
-    foreach offset $offsets { lappend passes [list 7 $offset 8 $drc $marker $fixed 0.95 0 0] }
-  }
-  lappend passes [list 7 -3 8 $s $m [expr {4 * $s}] 0.95 1 0]
-  foreach {offsets drc marker fixed} [list \
-      {0 -1}                [expr {4 * $s}] $m               [expr {4 * $s}] \
-      {-2 -3 -4}            [expr {4 * $s}] $m               [expr {10 * $s}]] {
-    foreach offset $offsets { lappend passes [list 7 $offset 8 $drc $marker $fixed 0.95 0 0] }
-  }
-  lappend passes [list 7 -5 8 $s $m [expr {10 * $s}] 0.95 2 0]
-  lappend passes [list 7 -6 8 [expr {4 * $s}] $m [expr {10 * $s}] 0.95 0 0]
-  lappend passes [list 5 -2 8 $s $m [expr {10 * $s}] 0.95 1 0]
-  foreach offset {0 -1 -2 -3} {
-    lappend passes [list 7 $offset 8 [expr {8 * $s}] [expr {2 * $m}] [expr {10 * $s}] 0.95 0 0]
-  }
-  lappend passes [list 7 -4 8 $s $m [expr {50 * $s}] 0.95 2 0]
-  foreach offset {-5 -6} {
-    lappend passes [list 7 $offset 8 [expr {8 * $s}] [expr {2 * $m}] [expr {50 * $s}] 0.95 0 0]
-  }
-
-  set start [clock seconds]
-  foreach pass $passes {
-    set t0 [clock seconds]
-    drt::step_dr {*}$pass
-    set markers [drt::detailed_route_num_drvs]
-    utl::report [format "eco %s: route pass (%s) left %d markers in %d s, %d s in all" $::eco_mode \
-      [join $pass] $markers [expr {[clock seconds] - $t0}] [expr {[clock seconds] - $start}]]
-    if {$markers == 0} break
-  }
-  drt::step_end
-}
-
-# A pin whose access the kept wires block stops the router with DRT-1231,
-# on a net that the edits did not touch: the wires of every net on that
-# pin's cell then go too, and the router runs again.
+# Nets with wires are kept as they are through the first passes, so the
+# router routes only the nets without. A pin whose access the kept wires
+# block stops it with DRT-1231, on a net that the edits did not touch:
+# the wires of every net on that pin's cell then go too, and the router
+# runs again. The router's stock schedule is used: a schedule of one
+# incremental pass and then its DRC passes, run one pass at a time, left
+# 855 markers that no DRC pass took up (run backend_8).
 for {set attempt 1} {1} {incr attempt} {
   set failed [catch {
-    tee -variable drt_log rxb_eco_route
+    tee -variable drt_log [list detailed_route \
+      -output_drc $::env(REPORTS_DIR)/5_eco_${eco_mode}_drc.rpt -verbose 1]
   } message]
   if {!$failed} break
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $drt_log]
