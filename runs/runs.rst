@@ -81,6 +81,10 @@ backend_7   cts, repair  -6.5      -0.013    -1.0       --        --    12,106.9
 backend_7   global route -1.4      -0.004    +10.0      0         --    12,177.1       205663b, repaired                14 min
 backend_7   route        --        --        --         --        0     12,177.1       205663b, 7 passes, own schedule  77 min
 backend_7   eco          -0.4      -0.0006   +8.7       --        0     12,194.5       205663b, 450 nets rerouted       66 min
+backend_8   global route -7.1      -0.008    +9.6       0         --    12,179.9       205663b, e057f33                 15 min
+backend_8   route        --        --        --         --        0     12,179.9       205663b, 7 passes                84 min
+backend_8   eco, own     +5.3      --        +10.0      --        855   --             205663b, route failed            104 min
+backend_8   eco, stock   +5.3      --        +10.0      --        --    --             205663b, stopped, DRT-1231       47 min
 =========== ============ ========= ========= ========== ========= ===== ============== ================================ ============
 
 2 Records
@@ -133,3 +137,6 @@ backend_7   eco          -0.4      -0.0006   +8.7       --        0     12,194.5
   the detailed route by the flow's own pass schedule (no marker left
   after seven passes), the first ECO on rxb's routed database, the final
   database and sign-off.
+* backend_8.rst: the causes of backend_7's shift-mode hold and
+  ``scan_mode`` slew, the shift balance set from extraction, repeaters
+  on ``scan_mode`` and the ECO in a functional and a shift session.

@@ -25,21 +25,30 @@ ends of the outer pairs and the delivery pins beside the crossbar.
 The design is **not signed off**. The runs below give its figures, and
 each figure names its run.
 
+- Run backend_8 (commits e057f33 to fe31b86, on backend_7's clock tree):
+  global and detailed route with the shift-mode delay row ahead of the
+  `clk_apb` mux cut from nine cells to five and repeaters every 60 um on
+  the `scan_mode` root net, both set from backend_7's extraction; no
+  overflow, and no marker after seven detailed-route passes. On the
+  routed database's extraction the project's own timing session read
+  the `scan_mode` leaf-buffer inputs at 47 to 106 ps at SS (834 ps on
+  backend_7), and no hold miss at SS from the core trees to the
+  `clk_apb` tree in shift mode (-77.7 ps on 285 endpoints on
+  backend_7). The ECO now runs a
+  functional and a shift-mode session. A pass schedule of the flow's own
+  for its route left 855 markers and failed, and the stock schedule is
+  back. With it the router lost a pin's access point in its second
+  pass (DRT-1231) and began again, as it had in the failed schedule, and
+  the run was stopped there for the session. No final database or
+  sign-off came from this run.
 - Run backend_7: `make grt` and then `make signoff` at commit fda9f19 in
-  one checkout with an empty `build/` (RTL of 205663b, flow of 652c398
-  with the detailed route's own pass schedule). Every stage ran: the
-  detailed route ended with no marker after seven passes in 77 minutes,
-  the ECO repaired 33.5 ps of setup found on extraction and rerouted
-  its 450 changed nets without violation, and the final database, GDS
-  and views were built. Sign-off of that database: `SIGNOFF FAIL`, 25
-  checks passed; slack and electrical open (setup -0.4 ps at SS on two
-  endpoints, shift hold -77.7 ps, five `scan_mode` buffer inputs over
-  the slew limit), and ir, clocks and record failed only because the
-  open list and `runs/signoff.csv` still held signoff_1's misses. IR
+  one checkout with an empty `build/`: every stage ran, and sign-off of
+  its final database gave `SIGNOFF OPEN`, 27 checks passed, slack and
+  electrical open (setup -0.4 ps at SS on two endpoints, shift hold
+  -77.7 ps, five `scan_mode` buffer inputs over the slew limit). IR
   drop (1.81%), clock slew (45.2 ps), DRC, LVS, routing and power pass.
-  Judged again with the open list renewed and `--record` (which wrote
-  `runs/signoff.csv`): `SIGNOFF OPEN`, 27 checks passed, slack and
-  electrical open.
+  `runs/signoff.csv` holds its figures (written by `signoff run
+  --record`).
 - Run signoff_1: one `make signoff` at commit 00e7134, on the RTL frozen
   at 9da6bed and the database of backend_2: `SIGNOFF FAIL` with slack,
   clocks, electrical and IR drop open.
@@ -77,10 +86,12 @@ Closed at this commit:
 - The flow through global placement, with scan (16 chains, each ending on
   a register that reset sets) and the floorplan check, run by CI with
   `signoff run --early`.
-- The flow from an empty `build/` to a final database with no routing
-  violation (backend_7): the detailed route by the flow's own pass
-  schedule and the ECO on extracted parasitics, which rerouted only its
-  450 changed nets.
+- The flow of commit fda9f19 from an empty `build/` to a final database
+  with no routing violation (backend_7): the detailed route by the
+  flow's own pass schedule and the ECO on extracted parasitics, which
+  rerouted only its 450 changed nets. The ECO has changed since (a
+  functional and a shift-mode session) and has not yet reached a final
+  database.
 - On backend_7's final database, sign-off's lock, design, bench,
   coverage, mutants, gatesim, size, equivalence, RTL match, structure,
   crossings, placement, macros, grid, routing, power (112.1 mW on the
@@ -97,35 +108,45 @@ Closed at this commit:
 Open at this commit (the project's own items stand in `signoff/pending`
 under keys without a colon, the sign-off misses under their check names):
 
-- Sign-off: the block is not signed off (run backend_7). Release 1.0 has
-  not been made.
+- Sign-off: the block is not signed off. The last full sign-off is
+  backend_7's; backend_8 reached the ECO's functional session, and its
+  shift session did not run. Release 1.0 has not been made.
+- Hold in the shift mode: on backend_8's routed database (project's
+  timing session on its extraction, before the ECO) the pipe inputs miss
+  by up to 74.6 ps at SS and 62.7 ps at FF on about 530 intake and
+  delivery registers, `scan_in` by 56.6 ps, `scan_en` by 27.6 ps at FF,
+  and four `clk_apb` synchroniser inputs by up to 42.9 ps at FF
+  (`scripts/shift_hold_probe.tcl`). The flow's hold repair times the
+  functional SDC alone; the ECO's shift session repairs these (on
+  backend_7's database it put in 1,151 delay cells and reached +10.0 ps
+  before its route), and has not yet run to the end. On backend_7's
+  sign-off: -77.7, -63.0 and -61.4 ps at SS, TT and FF.
 - Setup in the functional mode at SS: -0.4 ps on 2 of 29,737 endpoints
-  (`u_buffer1.refill[9]` to `u_buffer1.pending[19]`, TNS -0.6 ps), met at
-  TT and FF (backend_7). On the ECO's extraction the routed database read
-  -33.5 ps against -1.4 ps at global route; `make correlation` has not
-  yet been run on this database.
-- Hold in the shift mode: -77.7, -63.0 and -61.4 ps at SS, TT and FF on
-  848, 704 and 632 endpoints (register-interface copies and scan
-  inputs); the nine delay buffers of the shift balance were set for the
-  stock tree and are not yet set from the trunk's extraction. Functional
-  hold is met at every corner (+7.6, +13.8, +8.7 ps) (backend_7).
-- Slew: five pins over 320 ps in both modes at every corner, all inputs
-  of the `scan_mode` leaf buffers (348 to 834 ps at SS): the root buffer
-  stands by the port and drives the leaves across the die (backend_7).
-- Insertion delay: clk_s 363.3 ps at SS at one register against 350 ps
-  (median 320.0 ps); 291.4 and 254.2 ps at TT and FF; clk_n 332.2 ps at
-  SS (backend_7, `make checks`).
-- The ECO's route takes 60 minutes: the router's stock schedule runs three
-  incremental passes over every window before it mends markers
-  (backend_7, section 6). One incremental pass and then the stock DRC
-  passes, as the main route now runs, has not been run.
+  on backend_7's sign-off. On backend_8's routed database the ECO read
+  -29.3 ps and repaired to +5.3 ps against its new 5 ps margin, before a
+  route that did not finish.
+- Slew: on backend_7's sign-off, five `scan_mode` leaf-buffer inputs
+  over 320 ps (up to 834 ps at SS). The repeaters of backend_8 bring
+  them to 47 to 106 ps at SS on the routed database's extraction
+  (project's probe, not sign-off).
+- Insertion delay: `clk_s` 363.3 ps at SS on backend_7 against 350 ps, at
+  eleven registers of one gated leaf (median 320.0 ps). The clock balance
+  pads each branch to the latest median, and this leaf stands 43 ps after
+  the clock's median (a leaf buffer of 42 ps behind a clock-gate copy); a
+  balance that bounds each branch's latest register is the next change
+  (clock stage).
+- The ECO's route: the stock schedule took 60 minutes for one session on
+  backend_7, and the ECO now has two. On backend_8's database the router
+  lost a scan flop's pin access point in its second pass (DRT-1231) with
+  either schedule, and each retry routes the changed nets from the
+  start. A schedule of one incremental pass and then the router's DRC
+  passes, run one pass at a time, left 855 markers that no later pass
+  took up (backend_8).
 - Run time: from an empty `build/`, 40 minutes to the end of the global
-  route, 77 for the detailed route, 66 for the ECO, 23 for the final
-  database and views, 37 for the project's checks and 23 for sign-off at
-  `-j 12` (backend_7, on a machine about 2.7 times faster per CPU hour
-  than backend_6's): 4 hours 26 minutes with the stages run one after
-  another, within five hours on this machine only. The project's checks
-  run one after another and could run beside each other.
+  route, 84 for the detailed route (backend_8), about 66 for each ECO
+  session (backend_7, one session), 23 for the final database and views,
+  37 for the project's checks and 23 for sign-off: about 5 hours 40
+  minutes with two ECO sessions, over the five-hour aim.
 - Size: 80,800 placed cells (backend_7) against the plan's 48,000. The
   base logic (14,061 flip-flops) is about twice the plan's estimate.
 - CI took 20 minutes (1,203 s, local run on 6a2f020) on this machine,
@@ -221,9 +242,9 @@ figures to `runs/signoff.csv` (through `signoff run --record`), which
 sign-off's record check then holds later runs to.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
-`make grt`, `make route`, `make eco` (repair on extracted parasitics,
-rerouting only the changed nets; it passes the routed database on when
-no slack is missed), `make final`, `make views`, `make check-views` and
+`make grt`, `make route`, `make eco` (a functional and then a shift-mode
+session, each repairing on extracted parasitics and rerouting only the
+changed nets, each passing its database on when no slack is missed), `make final`, `make views`, `make check-views` and
 `make check-views-selftest`, `make holdbuf-report`, `make picture`,
 `make model` and `make model-selftest` (protocol models, outside CI),
 `make scan-sim` and `make scan-sim-cut`, `make bench-depths` (throughput
