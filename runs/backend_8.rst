@@ -12,11 +12,14 @@ Backend 8: shift-mode hold, scan_mode slew and a two-mode ECO
 
 The run starts from backend_7's clock tree, whose inputs hash the same,
 and runs every stage after it again. ``make route`` ran on commit
-e057f33 (global and detailed route), and ``make signoff`` on commit
-62b9088 (the ECO in two sessions). After the ECO the final database was
-built by ``make final``, and the project's checks and ``signoff run``
-were started by hand beside each other, to fit the session; each is the
-command that ``scripts/signoff.sh`` runs. The route ran on 14 threads.
+e057f33 (global and detailed route), and then ``make signoff`` on commit
+62b9088, whose ECO failed in the functional session's route (section
+6.1). ``scripts/signoff.sh`` went on with its checks on backend_7's
+final database after its build step failed; they were stopped and their
+results are not used. ``make eco`` on fe31b86, with the router's stock
+schedule, was stopped in its route to leave the session time to land
+(section 6.2). No final database, view, project check or sign-off came
+from this run. The routes ran on 14 threads.
 
 2 Causes and changes
 ====================
@@ -70,9 +73,10 @@ Functional setup. The ECO repaired setup to +0.02 ps in its session, and
 the rerouted nets read -0.4 ps on extraction afterwards. The functional
 session now repairs to a margin of 5 ps.
 
-The ECO's route runs one incremental pass and then the router's table
-from its first DRC pass on, in place of the stock three incremental
-passes over every window.
+The ECO's route was given one incremental pass and then the router's
+table from its first DRC pass on, in place of the stock three
+incremental passes over every window; section 6.1 gives why that went
+back.
 
 3 Stage times
 =============
@@ -84,7 +88,7 @@ Global route               15 min       delay row, repeaters, route, repair
 Detailed route             84 min       set-up 4 min, seven passes 80 min
 ECO, functional, own route 104 min      failed with 855 markers (section 6.1)
 ECO, functional, stock     47 min       stopped in its second try (section 6.2)
-ECO, shift session         not run      stopped as it began, for the session
+ECO, shift session         not run
 Final database, checks     not run
 Sign-off                   not run
 ========================== ============ =========================================
@@ -213,8 +217,7 @@ the stock schedule (fe31b86).
 schedule. Its edits came out the same in number (28 slew buffers, 76
 resized cells, 169 hold buffers, 601 nets to route). The stock first
 pass left 3,190 markers in 18 min 56 s, as the schedule of section 6.1
-had, and in the stock second pass
-the router lost the access point of
+had, and in the stock second pass the router lost the access point of
 ``u_buffer3.g_prefetch[2].u_prefetch.g_entry[0].data_reg[15]/SE``
 (DRT-1231) after 7 minutes. The retry started the route again, and the
 run was stopped at 01:18, in its first pass, to leave the session time
@@ -226,8 +229,8 @@ whole route of the changed nets each time.
 -----------------
 
 The shift session has not run on this database. On backend_7's ECO
-database (``5_eco.odb``), the session read the shift mode
-as sign-off had (-77.7, -62.2 and -61.6 ps at SS, TT and FF), found 972
+database (``5_eco.odb``), the session read the shift mode as sign-off
+had (-77.7, -62.2 and -61.6 ps at SS, TT and FF), found 972
 endpoints under its 10 ps margin, put in 1,151 delay cells (0.5% of the
 area) and reached +10.0 ps; it was stopped before its route, on one
 thread, as a test of the script.

@@ -149,7 +149,7 @@ under keys without a colon, the sign-off misses under their check names):
   minutes with two ECO sessions, over the five-hour aim.
 - Size: 80,800 placed cells (backend_7) against the plan's 48,000. The
   base logic (14,061 flip-flops) is about twice the plan's estimate.
-- CI took 20 minutes (1,203 s, local run on 6a2f020) on this machine,
+- CI took 20 minutes (1,225 s, local run on 012848c) on this machine,
   just over the aim of 20; on the previous machine it took 45. Placement is most
   of it, and no step has been cut or run beside another since.
 
@@ -222,9 +222,9 @@ lock,design,bench,coverage,mutants` beside the flow through global
 placement (`make place`), then the floorplan and scan check with its
 self-test and `signoff run --early` on the placed database, and ends with
 a line `N passed, N failed in S s`. A local run on a clean clone with
-an empty `HOME` (commit 6a2f020) passed 5 of 5 in 1,203 s: the function
-checks 274 s beside the flow's 1,068 s of synthesis and placement, and
-`signoff run --early` 129 s. Placement is most of it; the aim is 20
+an empty `HOME` (commit 012848c) passed 5 of 5 in 1,225 s: the function
+checks 277 s beside the flow's 1,118 s of synthesis and placement, and
+`signoff run --early` 102 s. Placement is most of it; the aim is 20
 minutes.
 
 `make signoff` builds every stage from the committed files (synthesis,
