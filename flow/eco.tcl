@@ -261,6 +261,51 @@ foreach net [$block getNets] {
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
   dict set reroute [$net getName] $net
 }
+
+# A kept wire on a cell beside an edit can leave its pin with no access
+# point inside the router's window (DRT-1231, on scan-enable pins of flops
+# next to new delay cells in run backend_8), and each such stop costs a
+# whole route again. The signal nets of every cell in the same row within
+# 0.6 um (about eleven placement sites) of a new, resized or moved cell are therefore
+# rerouted too, on their old guides. Clock nets keep their wires.
+proc rxb_neighbour_nets {block before margin} {
+  set margin [expr {round($margin * [$block getDbUnitsPerMicron])}]
+  set rows [dict create]
+  set edits {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set entry [list [$box xMin] [$box xMax] $inst]
+    dict lappend rows [$box yMin] $entry
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] master location
+      if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
+    }
+    lappend edits [list [$box yMin] [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}]]
+  }
+  set nets [dict create]
+  set cells 0
+  foreach edit $edits {
+    lassign $edit y lo hi
+    if {![dict exists $rows $y]} continue
+    foreach entry [dict get $rows $y] {
+      lassign $entry xl xh inst
+      if {$xh < $lo || $xl > $hi} continue
+      incr cells
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  utl::report "eco: [llength $edits] edited cells, $cells cells beside them (with themselves), [dict size $nets] signal nets"
+  return $nets
+}
+dict for {name net} [rxb_neighbour_nets $block $before 0.6] {
+  dict set reroute $name $net
+}
+
 dict for {name net} $reroute {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -286,7 +331,7 @@ for {set attempt 1} {1} {incr attempt} {
   } message]
   if {!$failed} break
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $drt_log]
-  if {$message ne "DRT-1231" || ![llength $pins] || $attempt == 3} {
+  if {$message ne "DRT-1231" || ![llength $pins] || $attempt == 4} {
     error $message
   }
   foreach {line pin} $pins {
