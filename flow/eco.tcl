@@ -306,6 +306,47 @@ dict for {name net} [rxb_neighbour_nets $block $before 0.6] {
   dict set reroute $name $net
 }
 
+# The scan-enable pin of the scan flops is a bar on M2 about 1 um long
+# with its access points at one end. A kept wire that meets the bar at its
+# other end leaves the pin with no access point in a router window that
+# holds only that end, and the router stops there (DRT-1231, twice on
+# u_buffer3.g_prefetch[2].u_prefetch.g_entry[0].data_reg[15]/SE in the
+# second pass, runs backend_8 and backend_9). The scan-enable nets are few
+# (one for each leaf of the scan_en tree), so every one of them is routed
+# again.
+set scan_enable 0
+foreach inst [$block getInsts] {
+  if {![string match {SDF[HL]x*} [[$inst getMaster] getName]]} continue
+  set iterm [$inst findITerm SE]
+  if {$iterm eq "NULL"} continue
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [dict exists $reroute [$net getName]]} continue
+  dict set reroute [$net getName] $net
+  incr scan_enable
+}
+utl::report "eco: $scan_enable scan-enable nets added"
+
+# Pins whose access the router lost in an earlier try of this session
+# (see below): the nets of their cells are routed again as well.
+set noaccess_file $::env(RESULTS_DIR)/5_eco_${eco_mode}_noaccess.txt
+set noaccess {}
+if {[file exists $noaccess_file]} {
+  set noaccess [split [string trim [read [set f [open $noaccess_file]]]] \n]
+  close $f
+}
+foreach pin $noaccess {
+  set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+  if {$inst eq "NULL"} {
+    utl::error FLW 962 "eco: no cell for pin $pin"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set reroute [$net getName] $net
+  }
+  utl::report "eco: no access to $pin in an earlier try, nets of [$inst getName] rerouted"
+}
+
 dict for {name net} $reroute {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -318,35 +359,29 @@ if {[info exists ::env(RXB_ECO_CORES)]} {
 }
 
 # Nets with wires are kept as they are through the first passes, so the
-# router routes only the nets without. A pin whose access the kept wires
-# block stops it with DRT-1231, on a net that the edits did not touch:
-# the wires of every net on that pin's cell then go too, and the router
-# runs again. The router's stock schedule is used: a schedule of one
-# incremental pass and then its DRC passes, run one pass at a time, left
-# 855 markers that no DRC pass took up (run backend_8).
-for {set attempt 1} {1} {incr attempt} {
-  set failed [catch {
-    tee -variable drt_log [list detailed_route \
-      -output_drc $::env(REPORTS_DIR)/5_eco_${eco_mode}_drc.rpt -verbose 1]
-  } message]
-  if {!$failed} break
+# router routes only the nets without. The router's stock schedule is
+# used: a schedule of one incremental pass and then its DRC passes, run
+# one pass at a time, left 855 markers that no DRC pass took up (run
+# backend_8). A pin whose access the kept wires block stops the router
+# with DRT-1231. Routing again in the same session after that stop left
+# markers that no pass took up (855 in backend_8, 5,747 in backend_9), so
+# the session writes the pin to the list above and fails, and make runs
+# the session again from its input.
+set failed [catch {
+  tee -variable drt_log [list detailed_route \
+    -output_drc $::env(REPORTS_DIR)/5_eco_${eco_mode}_drc.rpt -verbose 1]
+} message]
+if {$failed} {
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $drt_log]
-  if {$message ne "DRT-1231" || ![llength $pins] || $attempt == 4} {
-    error $message
-  }
-  foreach {line pin} $pins {
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$inst eq "NULL"} {
-      utl::error FLW 962 "eco: no cell for pin $pin"
+  if {$message eq "DRT-1231" && [llength $pins]} {
+    set f [open $noaccess_file a]
+    foreach {line pin} $pins {
+      puts $f $pin
+      utl::report "eco: no access to $pin, listed for the next try"
     }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-      odb::dbWire_destroy [$net getWire]
-      dict set reroute [$net getName] $net
-    }
-    utl::report "eco: no access to $pin, nets of [$inst getName] rerouted"
+    close $f
   }
+  error $message
 }
 
 set violations [drt::detailed_route_num_drvs]
