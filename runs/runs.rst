@@ -85,6 +85,9 @@ backend_8   global route -7.1      -0.008    +9.6       0         --    12,179.9
 backend_8   route        --        --        --         --        0     12,179.9       205663b, 7 passes                84 min
 backend_8   eco, own     +5.3      --        +10.0      --        855   --             205663b, route failed            104 min
 backend_8   eco, stock   +5.3      --        +10.0      --        --    --             205663b, stopped, DRT-1231       47 min
+backend_9   eco func     +5.3      --        --         --        5747  --             205663b, 7b91f1f, failed         125 min
+backend_9   eco func     +1.4      0         +5.8       --        0     --             205663b, 49c2c1f, 2,397 nets     94 min
+backend_9   eco shift    --        --        -1.7       --        0     --             205663b, 49c2c1f, shift hold     82 min
 =========== ============ ========= ========= ========== ========= ===== ============== ================================ ============
 
 2 Records
@@ -140,3 +143,6 @@ backend_8   eco, stock   +5.3      --        +10.0      --        --    --      
 * backend_8.rst: the causes of backend_7's shift-mode hold and
   ``scan_mode`` slew, the shift balance set from extraction, repeaters
   on ``scan_mode`` and the ECO in a functional and a shift session.
+* backend_9.rst: the ECO on backend_8's routed database, the cause of
+  its lost pin access (scan-enable bars) and of the markers left by a
+  retry in the same session, and the restart from the session's input.

@@ -25,6 +25,21 @@ ends of the outer pairs and the delivery pins beside the crossbar.
 The design is **not signed off**. The runs below give its figures, and
 each figure names its run.
 
+- Run backend_9 (commits 7b91f1f and 49c2c1f, on backend_8's routed
+  database): the ECO in both sessions. The router now has every
+  scan-enable net to route again, since a kept wire at the far end of a
+  scan flop's 1 um `SE` bar had stopped it twice on the same pin
+  (DRT-1231), and a session that loses a pin fails and is run again from
+  its input, since routing again in the same session had left markers
+  that no pass took up (5,747 on 7b91f1f). On 49c2c1f the functional
+  session routed its 2,397 nets to no marker in 85 minutes, and its own
+  extraction read setup +1.4 ps at SS and hold met at every corner.
+  The shift session then put in 819 delay cells for 654 hold endpoints
+  and routed its 3,531 nets to no marker in 74 minutes; its own
+  extraction read shift hold -1.7 ps at SS and -1.0 ps at FF (one
+  endpoint each) and +1.9 ps at TT. The final stage began on that
+  database and had not finished when the session ended, so no sign-off
+  has judged it.
 - Run backend_8 (commits e057f33 to fe31b86, on backend_7's clock tree):
   global and detailed route with the shift-mode delay row ahead of the
   `clk_apb` mux cut from nine cells to five and repeaters every 60 um on
@@ -90,8 +105,10 @@ Closed at this commit:
   with no routing violation (backend_7): the detailed route by the
   flow's own pass schedule and the ECO on extracted parasitics, which
   rerouted only its 450 changed nets. The ECO has changed since (a
-  functional and a shift-mode session) and has not yet reached a final
-  database.
+  functional and a shift-mode session, with every scan-enable net routed
+  again and a restart from the session's input after a lost pin), and on
+  backend_9 it reached a routed database with no marker, which no final
+  stage or sign-off has yet taken up.
 - On backend_7's final database, sign-off's lock, design, bench,
   coverage, mutants, gatesim, size, equivalence, RTL match, structure,
   crossings, placement, macros, grid, routing, power (112.1 mW on the
@@ -109,22 +126,19 @@ Open at this commit (the project's own items stand in `signoff/pending`
 under keys without a colon, the sign-off misses under their check names):
 
 - Sign-off: the block is not signed off. The last full sign-off is
-  backend_7's; backend_8 reached the ECO's functional session, and its
-  shift session did not run. Release 1.0 has not been made.
-- Hold in the shift mode: on backend_8's routed database (project's
-  timing session on its extraction, before the ECO) the pipe inputs miss
-  by up to 74.6 ps at SS and 62.7 ps at FF on about 530 intake and
-  delivery registers, `scan_in` by 56.6 ps, `scan_en` by 27.6 ps at FF,
-  and four `clk_apb` synchroniser inputs by up to 42.9 ps at FF
-  (`scripts/shift_hold_probe.tcl`). The flow's hold repair times the
-  functional SDC alone; the ECO's shift session repairs these (on
-  backend_7's database it put in 1,151 delay cells and reached +10.0 ps
-  before its route), and has not yet run to the end. On backend_7's
-  sign-off: -77.7, -63.0 and -61.4 ps at SS, TT and FF.
+  backend_7's. backend_9 took backend_8's routed database through both ECO sessions
+  to no routing marker, with no final database or sign-off yet. Release 1.0 has not been made.
+- Hold in the shift mode: on backend_7's sign-off -77.7, -63.0 and
+  -61.4 ps at SS, TT and FF. On backend_9's functional ECO database the
+  ECO's shift session read -75.5, -63.9 and -65.8 ps on its own
+  extraction, found 654 endpoints under its 10 ps margin and put in 819
+  delay cells. After its route the session read -1.7 ps at SS and -1.0 ps at FF,
+  one endpoint each, and +1.9 ps at TT (its own extraction, not
+  sign-off).
 - Setup in the functional mode at SS: -0.4 ps on 2 of 29,737 endpoints
-  on backend_7's sign-off. On backend_8's routed database the ECO read
-  -29.3 ps and repaired to +5.3 ps against its new 5 ps margin, before a
-  route that did not finish.
+  on backend_7's sign-off. On backend_9 the ECO read -29.3 ps on the
+  routed database's extraction, repaired to +5.3 ps and read +1.4 ps
+  after its route (its own extraction, not sign-off).
 - Slew: on backend_7's sign-off, five `scan_mode` leaf-buffer inputs
   over 320 ps (up to 834 ps at SS). The repeaters of backend_8 bring
   them to 47 to 106 ps at SS on the routed database's extraction
@@ -135,18 +149,20 @@ under keys without a colon, the sign-off misses under their check names):
   the clock's median (a leaf buffer of 42 ps behind a clock-gate copy); a
   balance that bounds each branch's latest register is the next change
   (clock stage).
-- The ECO's route: the stock schedule took 60 minutes for one session on
-  backend_7, and the ECO now has two. On backend_8's database the router
-  lost a scan flop's pin access point in its second pass (DRT-1231) with
-  either schedule, and each retry routes the changed nets from the
-  start. A schedule of one incremental pass and then the router's DRC
-  passes, run one pass at a time, left 855 markers that no later pass
-  took up (backend_8).
+- The ECO's route: the stock schedule routes the whole block's windows
+  in its first three passes, in each session: 94 minutes for the
+  functional session of backend_9 (85 of them in the route) and
+  82 (74 in the route) for the shift session. backend_7 found that the second
+  and third passes mend little; a schedule of one incremental pass and
+  then the DRC passes left 855 markers on backend_8, but only after a
+  retry in the same session, which is now known to leave such markers
+  with the stock schedule too, so that schedule has not been judged on
+  its own.
 - Run time: from an empty `build/`, 40 minutes to the end of the global
-  route, 84 for the detailed route (backend_8), about 66 for each ECO
-  session (backend_7, one session), 23 for the final database and views,
-  37 for the project's checks and 23 for sign-off: about 5 hours 40
-  minutes with two ECO sessions, over the five-hour aim.
+  route, 84 for the detailed route (backend_8), 94 and 82 for
+  the two ECO sessions (backend_9), 23 for the final database and views,
+  37 for the project's checks and 23 for sign-off (backend_7): about
+  6 hours 23 minutes, over the five-hour aim.
 - Size: 80,800 placed cells (backend_7) against the plan's 48,000. The
   base logic (14,061 flip-flops) is about twice the plan's estimate.
 - CI took 20 minutes (1,225 s, local run on 012848c) on this machine,
@@ -244,7 +260,9 @@ sign-off's record check then holds later runs to.
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make grt`, `make route`, `make eco` (a functional and then a shift-mode
 session, each repairing on extracted parasitics and rerouting only the
-changed nets, each passing its database on when no slack is missed), `make final`, `make views`, `make check-views` and
+changed nets, each passing its database on when no slack is missed,
+and each run again from its input, at most three times, when its router
+loses a pin's access point), `make final`, `make views`, `make check-views` and
 `make check-views-selftest`, `make holdbuf-report`, `make picture`,
 `make model` and `make model-selftest` (protocol models, outside CI),
 `make scan-sim` and `make scan-sim-cut`, `make bench-depths` (throughput
