@@ -519,24 +519,17 @@ The block is not signed off. The figures above come from the runs named
 with them; the items still open are listed below. Run backend_8 routed
 the block with the shift-mode delay row and the ``scan_mode`` repeaters
 set from backend_7's extraction, and run backend_9 took that database
-through both ECO sessions to a routed database with no marker; no
-final database or sign-off came from it.
+through both ECO sessions to a routed database with no marker. On its
+final database sign-off's slack and electrical groups pass in both
+modes at every corner (``signoff run --only slack,electrical``); its
+full sign-off had not ended when these notes were written.
 
 =============================== ======================================================= ===============
 Item                            State                                                   Run
 =============================== ======================================================= ===============
-Insertion delay                 ``clk_s`` 363.3 ps at SS at one gated leaf against       backend_7
-                                350 ps (median 320.0 ps)
-Setup, functional mode          -0.4 ps at SS on two endpoints; +1.4 ps after the      backend_7,
-                                ECO's functional session, on its own extraction         backend_9
-Hold, shift mode                -77.7, -63.0 and -61.4 ps at SS, TT and FF; the         backend_7,
-                                ECO's shift session found 654 endpoints on backend_9's  backend_9
-                                functional ECO database and put in 819 delay cells
-                                (-1.7, +1.9 and -1.0 ps after its route, on its own
-                                extraction)
-Slew                            five ``scan_mode`` leaf-buffer inputs, up to 834 ps     backend_7,
-                                at SS against 320 ps; 47 to 106 ps with the             backend_8
-                                repeaters, on the project's own timing
-Views                           built from backend_7's final database, which is not     backend_7
-                                signed off
+Insertion delay                 ``clk_s`` 363.3 ps at SS at one gated leaf against       backend_7,
+                                350 ps (median 320.0 ps); 350.1 ps in backend_9's       backend_9
+                                final report, which ``make checks`` has not judged
+Views                           built from backend_9's final database, whose full       backend_9
+                                sign-off has not finished
 =============================== ======================================================= ===============

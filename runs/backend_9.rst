@@ -171,7 +171,57 @@ Shift hold is within 2 ps of met: one endpoint at SS and one at FF,
 whose names the session does not print. The functional mode was not
 timed again after the shift session's delay cells.
 
-4 Stage times
+4 Final database and sign-off
+=============================
+
+The final stage and the views ran on ``5_eco.odb`` from 07:52 to 08:05.
+The final stage's own report on its extraction
+(``build/backend/base/final/summary.rpt``):
+
+::
+
+    clk_n_insertion_ps                 328.5
+    clk_n_skew_ps                      28.6
+    clk_s_insertion_ps                 350.1
+    clk_s_skew_ps                      56.3
+    median_difference_ps               2.6
+    setup_WC_worst_ps                  -3.1
+    hold_WC_worst_ps                   26.8
+    hold_TC_worst_ps                   16.8
+    hold_BC_worst_ps                   8.9
+    cells                              81656
+    cell_area_um2                      12284.9
+    hold_buffer_share_pct              4.07
+
+``scripts/signoff.sh`` was stopped after its picture step, and
+``signoff run signoff/rxb.toml --only slack,electrical --out
+build/signoff_b9 -j 8`` judged the final database (206 s):
+
+=========================== ============ ============ ============
+Item                        SS           TT           FF
+=========================== ============ ============ ============
+setup, functional           +1.4 ps      +149.9 ps    +212.6 ps
+hold, functional            +26.8 ps     +16.8 ps     +8.9 ps
+output setup, functional    +78.3 ps     +213.5 ps    +273.0 ps
+output hold, functional     +78.1 ps     +37.8 ps     +14.4 ps
+setup, shift                +1,281.5 ps  +2,559.1 ps  +3,149.8 ps
+hold, shift                 +0.07 ps     +3.4 ps      +0.2 ps
+output hold, shift          +109.4 ps    +58.0 ps     +27.6 ps
+worst slew                  288 ps       271 ps       282 ps
+=========================== ============ ============ ============
+
+Every item of both groups passed; the groups failed only on their
+pending rows, under which nothing failed any more (``nothing fails
+under the pending row rxb:slack: remove the row``), and the rows
+``rxb:slack`` and ``rxb:electrical`` were removed. The worst setup path
+runs from ``u_allocator.g_input[1].pop_flops[0]`` to
+``u_allocator.g_output[3].g_channel[1].next_reg``, and the worst shift
+hold is at ``in2_cell_pass[1]`` into ``u_intake2.pin_pass[1]``. The
+final stage's own report read setup -3.1 ps at SS where sign-off read
++1.4 ps. The full ``signoff run`` (``-j 12
+--record``) began at 08:12 and had not ended at this record's commit.
+
+5 Stage times
 =============
 
 ========================== ============ =========================================
@@ -180,22 +230,22 @@ Stage                      Elapsed      Notes
 ECO, functional, 7b91f1f   125 min      failed with 5,747 markers (section 3.1)
 ECO, functional, 49c2c1f   94 min       2,397 nets, route 85 min, no marker
 ECO, shift, 49c2c1f        82 min       3,531 nets, route 73 min, no marker
-Final database, checks     unfinished   began at 07:52 on ``5_eco.odb``
-Sign-off                   not run
+Final database and views   13 min       07:52 to 08:05
+Project checks             not run      stopped before them
+Sign-off, slack and elec.  3 min 26 s   ``--only slack,electrical``
 ========================== ============ =========================================
 
 The stages up to the detailed route are backend_8's and did not run
 again.
 
-5 What was not run, and what follows
+6 What was not run, and what follows
 ====================================
 
-- No final database, view, project check or sign-off was made from this
-  run; the last sign-off is backend_7's, whose figures stand in
-  ``runs/signoff.csv``. The final stage began on ``5_eco.odb``
-  at 07:52 and had not finished when the session ended; with the ECO's
-  stamp current, the next ``make signoff`` in this build folder starts
-  there.
+- The project's checks (scan shift, hold buffers by class, clock
+  figures, four-state run, views, floorplan) did not run on backend_9's
+  final database. The full sign-off had not
+  ended at this record's commit; its verdict and ``runs/signoff.csv``
+  from it are still to come, and ``runs/signoff.csv`` holds backend_7's.
 - Each ECO session now takes about an hour and a half, most of it in the
   router's first three passes, which visit every window of the block.
   backend_7 found that passes 1 and 2 mend little. The schedule of one

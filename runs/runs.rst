@@ -88,6 +88,7 @@ backend_8   eco, stock   +5.3      --        +10.0      --        --    --      
 backend_9   eco func     +5.3      --        --         --        5747  --             205663b, 7b91f1f, failed         125 min
 backend_9   eco func     +1.4      0         +5.8       --        0     --             205663b, 49c2c1f, 2,397 nets     94 min
 backend_9   eco shift    --        --        -1.7       --        0     --             205663b, 49c2c1f, shift hold     82 min
+backend_9   final        +1.4      0         +0.07      --        0     12,284.9       205663b, sign-off --only slack   13 min
 =========== ============ ========= ========= ========== ========= ===== ============== ================================ ============
 
 2 Records

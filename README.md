@@ -11,10 +11,10 @@ escape) keep the recirculation free of deadlock. An APB4 register file holds
 region sizes, credit limits and twelve queue-occupancy probes. The block is
 one flat hardened level in ASAP7 at 1.0625 GHz (941 ps), with 12 SRAM macros.
 
-![Routed layout of rxb](runs/backend_7.png)
+![Routed layout of rxb](runs/backend_9.png)
 
-The picture is the routed design of run backend_7 (413.4 x 108.0 um die),
-the present RTL and flow from an empty `build/` through sign-off: the
+The picture is the final database of run backend_9 (413.4 x 108.0 um
+die), the present RTL and flow, whose sign-off has not yet run in full: the
 eight 256x128 banks stand upright in four pairs, each pair around the
 channel that holds its pipe's buffer logic, pipes 0 and 2 in the west
 half and 3 and 1 in the east half, with the descriptor memories at the
@@ -26,8 +26,8 @@ The design is **not signed off**. The runs below give its figures, and
 each figure names its run.
 
 - Run backend_9 (commits 7b91f1f and 49c2c1f, on backend_8's routed
-  database): the ECO in both sessions. The router now has every
-  scan-enable net to route again, since a kept wire at the far end of a
+  database): the ECO in both sessions. The ECO now routes every
+  scan-enable net again, since a kept wire at the far end of a
   scan flop's 1 um `SE` bar had stopped it twice on the same pin
   (DRT-1231), and a session that loses a pin fails and is run again from
   its input, since routing again in the same session had left markers
@@ -37,9 +37,15 @@ each figure names its run.
   The shift session then put in 819 delay cells for 654 hold endpoints
   and routed its 3,531 nets to no marker in 74 minutes; its own
   extraction read shift hold -1.7 ps at SS and -1.0 ps at FF (one
-  endpoint each) and +1.9 ps at TT. The final stage began on that
-  database and had not finished when the session ended, so no sign-off
-  has judged it.
+  endpoint each) and +1.9 ps at TT. The final stage and the views
+  followed, and `signoff run --only slack,electrical` on that final
+  database passed every item of both groups in both modes at SS, TT and
+  FF: functional setup +1.4 ps at SS, functional hold +26.8, +16.8 and
+  +8.9 ps, shift hold +0.07, +3.4 and +0.2 ps at SS, TT and FF, and no
+  slew, capacitance or fanout miss (worst slew 288 ps at SS). The two
+  groups' pending rows are removed.
+  The full sign-off of that database began at 08:12 and had not ended
+  at this commit.
 - Run backend_8 (commits e057f33 to fe31b86, on backend_7's clock tree):
   global and detailed route with the shift-mode delay row ahead of the
   `clk_apb` mux cut from nine cells to five and repeaters every 60 um on
@@ -107,8 +113,8 @@ Closed at this commit:
   rerouted only its 450 changed nets. The ECO has changed since (a
   functional and a shift-mode session, with every scan-enable net routed
   again and a restart from the session's input after a lost pin), and on
-  backend_9 it reached a routed database with no marker, which no final
-  stage or sign-off has yet taken up.
+  backend_9 it reached a routed database with no marker, whose final
+  database passed sign-off's slack and electrical groups (below).
 - On backend_7's final database, sign-off's lock, design, bench,
   coverage, mutants, gatesim, size, equivalence, RTL match, structure,
   crossings, placement, macros, grid, routing, power (112.1 mW on the
@@ -121,34 +127,27 @@ Closed at this commit:
   share, the four-state run of the final netlist, the scan shift through
   all 16 chains, the views and floorplan checks with their self-tests
   (backend_7).
+- On backend_9's final database (commit 49c2c1f), sign-off's slack and
+  electrical groups: setup, hold, recovery, pulse width and output
+  timing in the functional and shift modes at SS, TT and FF, and slew,
+  capacitance and port buffers, with the shift-mode hold (-77.7 ps on
+  backend_7), the functional setup (-0.4 ps) and the `scan_mode` slew
+  (834 ps) met.
 
 Open at this commit (the project's own items stand in `signoff/pending`
 under keys without a colon, the sign-off misses under their check names):
 
 - Sign-off: the block is not signed off. The last full sign-off is
-  backend_7's. backend_9 took backend_8's routed database through both ECO sessions
-  to no routing marker, with no final database or sign-off yet. Release 1.0 has not been made.
-- Hold in the shift mode: on backend_7's sign-off -77.7, -63.0 and
-  -61.4 ps at SS, TT and FF. On backend_9's functional ECO database the
-  ECO's shift session read -75.5, -63.9 and -65.8 ps on its own
-  extraction, found 654 endpoints under its 10 ps margin and put in 819
-  delay cells. After its route the session read -1.7 ps at SS and -1.0 ps at FF,
-  one endpoint each, and +1.9 ps at TT (its own extraction, not
-  sign-off).
-- Setup in the functional mode at SS: -0.4 ps on 2 of 29,737 endpoints
-  on backend_7's sign-off. On backend_9 the ECO read -29.3 ps on the
-  routed database's extraction, repaired to +5.3 ps and read +1.4 ps
-  after its route (its own extraction, not sign-off).
-- Slew: on backend_7's sign-off, five `scan_mode` leaf-buffer inputs
-  over 320 ps (up to 834 ps at SS). The repeaters of backend_8 bring
-  them to 47 to 106 ps at SS on the routed database's extraction
-  (project's probe, not sign-off).
+  backend_7's; backend_9's final database passed the slack and
+  electrical groups (`signoff run --only`), and its full sign-off
+  had not ended at this commit. Release 1.0 has not been made.
 - Insertion delay: `clk_s` 363.3 ps at SS on backend_7 against 350 ps, at
   eleven registers of one gated leaf (median 320.0 ps). The clock balance
   pads each branch to the latest median, and this leaf stands 43 ps after
   the clock's median (a leaf buffer of 42 ps behind a clock-gate copy); a
   balance that bounds each branch's latest register is the next change
-  (clock stage).
+  (clock stage). backend_9's final report (the flow's own timing) reads
+  `clk_s` 350.1 ps at SS; `make checks` has not judged it.
 - The ECO's route: the stock schedule routes the whole block's windows
   in its first three passes, in each session: 94 minutes for the
   functional session of backend_9 (85 of them in the route) and
@@ -165,8 +164,9 @@ under keys without a colon, the sign-off misses under their check names):
   6 hours 23 minutes, over the five-hour aim.
 - Size: 80,800 placed cells (backend_7) against the plan's 48,000. The
   base logic (14,061 flip-flops) is about twice the plan's estimate.
-- CI took 20 minutes (1,225 s, local run on 012848c) on this machine,
-  just over the aim of 20; on the previous machine it took 45. Placement is most
+- CI took 18 minutes (1,077 s, local run on e6dba65) on this machine,
+  within the aim of 20, and 1,225 s on 012848c; on the previous machine
+  it took 45. Placement is most
   of it, and no step has been cut or run beside another since.
 
 ## Targets and results
@@ -183,17 +183,17 @@ and the run that gave it.
 | Line and branch coverage | 90% | 100% and 100% | present RTL, `signoff --only coverage` |
 | Mutants caught, all modules and control | 26 of 30, 14 of 20 | 30 of 30 and 18 of 20; 29 of 30 (the survivor is an unreachable term) and 18 of 20 | present RTL, `signoff --only mutants` on backend_6's build at 8257516; in CI on e226635 |
 | Gate-level bench, both netlists | every run | 24 of 24 | sign-off of backend_7 |
-| Setup at SS, functional mode | 0 ps | -0.4 ps on 2 endpoints, TNS -0.6 ps (miss); -132.8 ps on signoff_1 | sign-off of backend_7; signoff_1 |
+| Setup at SS, functional mode | 0 ps | +1.4 ps; -0.4 ps on backend_7, -132.8 ps on signoff_1 | `signoff run --only slack` on backend_9; sign-off of backend_7; signoff_1 |
 | Placed setup at SS, before repair | about -47 ps | -10.9 ps (-2.8 ps after placement repair); -77.6 ps with the delivery pins beyond the inner pairs | backend_6; backend_5 |
-| Setup at SS, shift mode | 0 ps | +1,368.0 ps | sign-off of backend_7 |
-| Hold at SS, TT, FF, functional mode | 0 ps | +7.6, +13.8, +8.7 ps | sign-off of backend_7 |
-| Hold at SS, TT, FF, shift mode | 0 ps | -77.7, -63.0, -61.4 ps (miss); -240.2, -210.5, -200.3 ps on signoff_1 | sign-off of backend_7; signoff_1 |
+| Setup at SS, shift mode | 0 ps | +1,281.5 ps | `signoff run --only slack` on backend_9 |
+| Hold at SS, TT, FF, functional mode | 0 ps | +26.8, +16.8, +8.9 ps | `signoff run --only slack` on backend_9 |
+| Hold at SS, TT, FF, shift mode | 0 ps | +0.07, +3.4, +0.2 ps; -77.7, -63.0, -61.4 ps on backend_7, -240.2, -210.5, -200.3 ps on signoff_1 | `signoff run --only slack` on backend_9; sign-off of backend_7; signoff_1 |
 | Insertion delay, clk_n and clk_s | 350 ps | 332.2 and 363.3 ps at SS (miss on clk_s, one register), 261.3 and 291.4 ps at TT, 231.3 and 254.2 ps at FF | `make checks` on backend_7 |
 | Skew, clk_n and clk_s | 80 ps | 43.7 and 62.9 ps at SS, 34.5 and 56.3 at TT, 35.8 and 54.3 at FF | `make checks` on backend_7 |
 | Median sink latencies matched | 25 ps | 8.5, 5.1, 3.6 ps at SS, TT, FF | `make checks` on backend_7 |
 | Hold-repair buffers | 9% of cell area | 3.40% at SS, TT and FF | `make checks` on backend_7 |
 | SLVT share | 32% of cells | 10.33% | `make checks` on backend_7 |
-| Slew | 320 ps | 5 pins over, all `scan_mode` leaf buffer inputs, up to 834 ps at SS (miss) | sign-off of backend_7 |
+| Slew | 320 ps | 0 pins over, worst 288 ps at SS; 5 `scan_mode` leaf-buffer inputs up to 834 ps on backend_7 | `signoff run --only electrical` on backend_9; sign-off of backend_7 |
 | Clock slew at register pins | 60 ps | 45.2 ps | sign-off of backend_7 |
 | Detailed route | no violation | 0 after 7 passes in 77 min; ECO reroute 0 | backend_7 |
 | LVS | clean | pass | sign-off of backend_7 |
@@ -238,9 +238,9 @@ lock,design,bench,coverage,mutants` beside the flow through global
 placement (`make place`), then the floorplan and scan check with its
 self-test and `signoff run --early` on the placed database, and ends with
 a line `N passed, N failed in S s`. A local run on a clean clone with
-an empty `HOME` (commit 012848c) passed 5 of 5 in 1,225 s: the function
-checks 277 s beside the flow's 1,118 s of synthesis and placement, and
-`signoff run --early` 102 s. Placement is most of it; the aim is 20
+an empty `HOME` (commit e6dba65) passed 5 of 5 in 1,077 s: the function
+checks 231 s beside the flow's 969 s of synthesis and placement, and
+`signoff run --early` 104 s. Placement is most of it; the aim is 20
 minutes.
 
 `make signoff` builds every stage from the committed files (synthesis,
