@@ -515,14 +515,14 @@ judged (backend_2).
 11 Open items
 =============
 
-The block is not signed off. The figures above come from the runs named
+The block is not released. The figures above come from the runs named
 with them; the items still open are listed below. Run backend_8 routed
 the block with the shift-mode delay row and the ``scan_mode`` repeaters
 set from backend_7's extraction, and run backend_9 took that database
 through both ECO sessions to a routed database with no marker. On its
 final database sign-off's slack and electrical groups pass in both
-modes at every corner (``signoff run --only slack,electrical``); its
-full sign-off had not ended when these notes were written.
+modes at every corner, and the full ``signoff run`` gave SIGNOFF PASS
+on it; the project's own checks have not run on it.
 
 =============================== ======================================================= ===============
 Item                            State                                                   Run
@@ -530,6 +530,6 @@ Item                            State                                           
 Insertion delay                 ``clk_s`` 363.3 ps at SS at one gated leaf against       backend_7,
                                 350 ps (median 320.0 ps); 350.1 ps in backend_9's       backend_9
                                 final report, which ``make checks`` has not judged
-Views                           built from backend_9's final database, whose full       backend_9
-                                sign-off has not finished
+Views                           built from backend_9's final database (SIGNOFF          backend_9
+                                PASS); the view checks have not run on them
 =============================== ======================================================= ===============

@@ -218,8 +218,14 @@ runs from ``u_allocator.g_input[1].pop_flops[0]`` to
 ``u_allocator.g_output[3].g_channel[1].next_reg``, and the worst shift
 hold is at ``in2_cell_pass[1]`` into ``u_intake2.pin_pass[1]``. The
 final stage's own report read setup -3.1 ps at SS where sign-off read
-+1.4 ps. The full ``signoff run`` (``-j 12
---record``) began at 08:12 and had not ended at this record's commit.
++1.4 ps. The full ``signoff run signoff/rxb.toml -j 12 --record`` then
+judged the same database from 08:12 to 08:35:
+
+::
+
+    SIGNOFF PASS rxb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+and wrote its 17 figures to ``runs/signoff.csv``.
 
 5 Stage times
 =============
@@ -233,6 +239,7 @@ ECO, shift, 49c2c1f        82 min       3,531 nets, route 73 min, no marker
 Final database and views   13 min       07:52 to 08:05
 Project checks             not run      stopped before them
 Sign-off, slack and elec.  3 min 26 s   ``--only slack,electrical``
+Sign-off, full             23 min       SIGNOFF PASS, ``-j 12``
 ========================== ============ =========================================
 
 The stages up to the detailed route are backend_8's and did not run
@@ -243,9 +250,9 @@ again.
 
 - The project's checks (scan shift, hold buffers by class, clock
   figures, four-state run, views, floorplan) did not run on backend_9's
-  final database. The full sign-off had not
-  ended at this record's commit; its verdict and ``runs/signoff.csv``
-  from it are still to come, and ``runs/signoff.csv`` holds backend_7's.
+  final database. The sign-off that passed judged a
+  database of a build folder whose stages up to the detailed route ran
+  in backend_8, not one ``make signoff`` from an empty ``build/``.
 - Each ECO session now takes about an hour and a half, most of it in the
   router's first three passes, which visit every window of the block.
   backend_7 found that passes 1 and 2 mend little. The schedule of one

@@ -14,7 +14,7 @@ one flat hardened level in ASAP7 at 1.0625 GHz (941 ps), with 12 SRAM macros.
 ![Routed layout of rxb](runs/backend_9.png)
 
 The picture is the final database of run backend_9 (413.4 x 108.0 um
-die), the present RTL and flow, whose sign-off has not yet run in full: the
+die), the present RTL and flow, which `signoff run` passed: the
 eight 256x128 banks stand upright in four pairs, each pair around the
 channel that holds its pipe's buffer logic, pipes 0 and 2 in the west
 half and 3 and 1 in the east half, with the descriptor memories at the
@@ -22,8 +22,11 @@ ends of the outer pairs and the delivery pins beside the crossbar.
 
 ## Status
 
-The design is **not signed off**. The runs below give its figures, and
-each figure names its run.
+`signoff run signoff/rxb.toml` gave **SIGNOFF PASS** (29 checks passed,
+five not applicable) on the final database of run backend_9, built at
+commit 49c2c1f. The project's own checks have not run on that database
+and its insertion-delay item stays open, so release 1.0 has not been
+made. The runs below give the figures, and each figure names its run.
 
 - Run backend_9 (commits 7b91f1f and 49c2c1f, on backend_8's routed
   database): the ECO in both sessions. The ECO now routes every
@@ -44,8 +47,8 @@ each figure names its run.
   +8.9 ps, shift hold +0.07, +3.4 and +0.2 ps at SS, TT and FF, and no
   slew, capacitance or fanout miss (worst slew 288 ps at SS). The two
   groups' pending rows are removed.
-  The full sign-off of that database began at 08:12 and had not ended
-  at this commit.
+  The full sign-off of that database then gave SIGNOFF PASS, and its
+  figures are in `runs/signoff.csv` (written by `signoff run --record`).
 - Run backend_8 (commits e057f33 to fe31b86, on backend_7's clock tree):
   global and detailed route with the shift-mode delay row ahead of the
   `clk_apb` mux cut from nine cells to five and repeaters every 60 um on
@@ -137,10 +140,12 @@ Closed at this commit:
 Open at this commit (the project's own items stand in `signoff/pending`
 under keys without a colon, the sign-off misses under their check names):
 
-- Sign-off: the block is not signed off. The last full sign-off is
-  backend_7's; backend_9's final database passed the slack and
-  electrical groups (`signoff run --only`), and its full sign-off
-  had not ended at this commit. Release 1.0 has not been made.
+- Release: sign-off passed on backend_9's final database, but the
+  project's checks (scan shift, hold buffers by class, clock figures,
+  four-state run, views, floorplan) have not run on it, the
+  insertion-delay item below stays in `signoff/pending`, and that
+  database came from a build folder routed by backend_8, not from one
+  `make signoff` on an empty `build/`. Release 1.0 has not been made.
 - Insertion delay: `clk_s` 363.3 ps at SS on backend_7 against 350 ps, at
   eleven registers of one gated leaf (median 320.0 ps). The clock balance
   pads each branch to the latest median, and this leaf stands 43 ps after
