@@ -121,7 +121,7 @@ from run backend_7, the present RTL and flow on its final database: the
 latest and median register by the project's clock checks on that
 database's extraction, the arrivals by sign-off's clock-arrival figures
 (``clock_arrival_CLOCK_MODE_CORNER_ns`` in its report) of the same
-database, read as it gives them. The block is not signed off yet, so the next sign-off run may
+database, read as it gives them. The block is not released yet, so the next sign-off run may
 change them.
 
 =============================== ========== ========== ========== ==================================
