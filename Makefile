@@ -199,12 +199,14 @@ route: grt
 
 # The ECO (flow/eco.tcl) runs twice. The functional session reads the
 # routed database and writes 5_eco_func.odb, repaired on extracted
-# parasitics with only the changed nets routed again, and the shift
-# session repairs that database's shift-mode hold into 5_eco.odb. A
-# session with no slack missed passes its database on unchanged. The
-# detailed routes run on ROUTE_CORES threads, like the routing stage. A
-# session whose router lost a pin's access point (DRT-1231) has listed
-# the pin and runs again from its input, at most three times.
+# parasitics, with the nets that its edits changed left to route and a
+# list of the nets to route again. The shift session repairs that
+# database's shift-mode hold and routes both sessions' nets in one
+# detailed route into 5_eco.odb. A session with no slack missed and
+# nothing to route passes its database on unchanged. The detailed route
+# runs on ROUTE_CORES threads, like the routing stage. A shift session
+# whose router lost a pin's access point (DRT-1231) has listed the pin
+# and runs again from its input, at most three times.
 ECO_INPUTS     = flow/config.mk flow/eco.tcl flow/cts_repair.tcl constraints/rxb_shift.sdc
 
 eco: route
@@ -213,20 +215,19 @@ eco: route
 	  echo "eco: up to date"; \
 	else \
 	  rm -f $(STAMPS)/eco $(STAMPS)/final $(STAMPS)/views $(RESULTS)/5_eco_func.odb $(RESULTS)/5_eco.odb \
-	    $(RESULTS)/5_eco_*_noaccess.txt; \
-	  for mode in func shift; do \
-	    out=$$(case $$mode in func) echo 5_eco_func.odb;; *) echo 5_eco.odb;; esac); \
-	    log=$$(case $$mode in func) echo 5_4_eco_func;; *) echo 5_5_eco_shift;; esac); \
-	    for try in 1 2 3; do \
-	      before=$$(if [ -f $(RESULTS)/5_eco_$${mode}_noaccess.txt ]; then wc -l < $(RESULTS)/5_eco_$${mode}_noaccess.txt; else echo 0; fi); \
-	      $(ORFS) NUM_CORES=$(ROUTE_CORES) RXB_ECO_CORES=$(ROUTE_CORES) RXB_ECO_MODE=$$mode \
-	        RUN_LOG_NAME_STEM=$${log}_$$try run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl && break; \
-	      after=$$(if [ -f $(RESULTS)/5_eco_$${mode}_noaccess.txt ]; then wc -l < $(RESULTS)/5_eco_$${mode}_noaccess.txt; else echo 0; fi); \
-	      if [ "$$after" -le "$$before" ] || [ $$try = 3 ]; then exit 1; fi; \
-	      echo "eco: $$mode session again, $$after pins without access listed"; \
-	    done; \
-	    test -f $(RESULTS)/$$out || exit 1; \
+	    $(RESULTS)/5_eco_func_reroute.txt $(RESULTS)/5_eco_*noaccess.txt; \
+	  $(ORFS) NUM_CORES=$(ROUTE_CORES) RXB_ECO_MODE=func \
+	    RUN_LOG_NAME_STEM=5_4_eco_func run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl; \
+	  test -f $(RESULTS)/5_eco_func.odb || exit 1; test -f $(RESULTS)/5_eco_func_reroute.txt || exit 1; \
+	  for try in 1 2 3; do \
+	    before=$$(if [ -f $(RESULTS)/5_eco_noaccess.txt ]; then wc -l < $(RESULTS)/5_eco_noaccess.txt; else echo 0; fi); \
+	    $(ORFS) NUM_CORES=$(ROUTE_CORES) RXB_ECO_CORES=$(ROUTE_CORES) RXB_ECO_MODE=shift \
+	      RUN_LOG_NAME_STEM=5_5_eco_shift_$$try run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl && break; \
+	    after=$$(if [ -f $(RESULTS)/5_eco_noaccess.txt ]; then wc -l < $(RESULTS)/5_eco_noaccess.txt; else echo 0; fi); \
+	    if [ "$$after" -le "$$before" ] || [ $$try = 3 ]; then exit 1; fi; \
+	    echo "eco: shift session again, $$after pins without access listed"; \
 	  done; \
+	  test -f $(RESULTS)/5_eco.odb || exit 1; \
 	  $(call stamp_write,eco); \
 	fi
 

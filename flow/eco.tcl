@@ -5,10 +5,18 @@
 
 # The ECO runs once for each mode (RXB_ECO_MODE): the functional session
 # repairs the routed database, and the shift session repairs the hold of
-# that result in shift mode, which no earlier stage times.
+# that result in shift mode, which no earlier stage times. The detailed
+# router's first passes took about 20 minutes whatever the number of
+# nets (2,397 in the functional session of run backend_9, 3,531 in its
+# shift session), so there is one detailed route, at the end of the shift
+# session, for the edits of both. The functional session leaves the nets
+# that its edits changed with global-route guides and no wires, and lists
+# the nets beside its edits for the shift session to route again.
 set eco_mode $::env(RXB_ECO_MODE)
 set input  [dict get {func 5_route.odb shift 5_eco_func.odb} $eco_mode]
 set output [dict get {func 5_eco_func.odb shift 5_eco.odb} $eco_mode]
+
+set reroute_file $::env(RESULTS_DIR)/5_eco_func_reroute.txt
 
 source $::env(SCRIPTS_DIR)/load.tcl
 if {$eco_mode eq "func"} {
@@ -19,6 +27,16 @@ if {$eco_mode eq "func"} {
   source $::env(SCRIPTS_DIR)/read_liberty.tcl
   read_db $::env(RESULTS_DIR)/$input
   source $::env(PLATFORM_DIR)/setRC.tcl
+  # The nets that the functional edits changed have no wires, so
+  # extraction leaves them out. They keep the estimate from their
+  # global-route guides, which the SPEF read below does not replace: on
+  # 48 nets whose wires were taken off the routed database of backend_9,
+  # the estimate stood after the SPEF was read, and every other net took
+  # the SPEF's figures.
+  if {![grt::have_routes]} {
+    utl::error FLW 963 "eco shift: $input has no global-route guides"
+  }
+  estimate_parasitics -global_routing
 }
 source $::env(RXB_FLOW)/cts_repair.tcl
 
@@ -56,13 +74,29 @@ if {$eco_mode eq "shift"} {
 }
 rxb_report_slack "eco $eco_mode: before"
 
-# With no slack missed the routed database passes on unchanged.
+# The nets that the functional session changed or listed. A list that
+# cannot be read stops the shift session.
+set func_reroute {}
+if {$eco_mode eq "shift"} {
+  if {![file exists $reroute_file]} {
+    utl::error FLW 964 "eco shift: no list of nets from the functional session ($reroute_file)"
+  }
+  set func_reroute [split [string trim [read [set f [open $reroute_file]]]] \n]
+  close $f
+  utl::report "eco shift: [llength $func_reroute] nets listed by the functional session"
+}
+
+# With no slack missed and nothing left to route, the database passes on
+# unchanged.
 set missed 0
 foreach {scene side} {WC max WC min TC min BC min} {
   if {[sta::worst_slack -$side -scene $scene] < 0} { set missed 1 }
 }
-if {!$missed} {
+if {!$missed && ![llength $func_reroute]} {
   file copy -force $::env(RESULTS_DIR)/$input $::env(RESULTS_DIR)/$output
+  if {$eco_mode eq "func"} {
+    close [open $reroute_file w]
+  }
   utl::report "eco $eco_mode: no slack missed, $input passed on"
   exit
 }
@@ -302,9 +336,46 @@ proc rxb_neighbour_nets {block before margin} {
   utl::report "eco: [llength $edits] edited cells, $cells cells beside them (with themselves), [dict size $nets] signal nets"
   return $nets
 }
+set changed [dict size $reroute]
 dict for {name net} [rxb_neighbour_nets $block $before 0.6] {
+  if {![dict exists $reroute $name]} {
+    dict set reroute $name $net
+  }
+}
+
+# The functional session ends here. The changed nets lose their wires,
+# so that the shift session's extraction does not read wires that no
+# longer match their pins, and every net to route again is listed. The
+# nets beside the edits keep their wires until the route.
+if {$eco_mode eq "func"} {
+  set index 0
+  set f [open $reroute_file w]
+  dict for {name net} $reroute {
+    if {$index < $changed} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts $f $name
+    incr index
+  }
+  close $f
+  check_placement
+  orfs_write_db $::env(RESULTS_DIR)/$output
+  utl::report "eco func: $changed changed nets left to route, [dict size $reroute] nets listed for the shift session's route"
+  exit
+}
+
+# The functional session's nets join this session's
+set missing 0
+foreach name $func_reroute {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    incr missing
+    continue
+  }
   dict set reroute $name $net
 }
+utl::report "eco shift: [llength $func_reroute] nets of the functional session added, $missing of them no longer in the database"
 
 # The scan-enable pin of the scan flops is a bar on M2 about 1 um long
 # with its access points at one end. A kept wire that meets the bar at its
@@ -328,7 +399,7 @@ utl::report "eco: $scan_enable scan-enable nets added"
 
 # Pins whose access the router lost in an earlier try of this session
 # (see below): the nets of their cells are routed again as well.
-set noaccess_file $::env(RESULTS_DIR)/5_eco_${eco_mode}_noaccess.txt
+set noaccess_file $::env(RESULTS_DIR)/5_eco_noaccess.txt
 set noaccess {}
 if {[file exists $noaccess_file]} {
   set noaccess [split [string trim [read [set f [open $noaccess_file]]]] \n]
@@ -369,7 +440,7 @@ if {[info exists ::env(RXB_ECO_CORES)]} {
 # the session again from its input.
 set failed [catch {
   tee -variable drt_log [list detailed_route \
-    -output_drc $::env(REPORTS_DIR)/5_eco_${eco_mode}_drc.rpt -verbose 1]
+    -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
 } message]
 if {$failed} {
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $drt_log]
@@ -386,7 +457,7 @@ if {$failed} {
 
 set violations [drt::detailed_route_num_drvs]
 if {$violations > 0} {
-  utl::error FLW 961 "eco: $violations routing violations left, see 5_eco_${eco_mode}_drc.rpt"
+  utl::error FLW 961 "eco: $violations routing violations left, see 5_eco_drc.rpt"
 }
 utl::report "eco: [dict size $reroute] nets rerouted without violation"
 
