@@ -18,6 +18,11 @@ set output [dict get {func 5_eco_func.odb shift 5_eco.odb} $eco_mode]
 
 set reroute_file $::env(RESULTS_DIR)/5_eco_func_reroute.txt
 
+# Latest register clock latency that the functional session allows a
+# core clock (ps, SS, extracted): the limit of 350 ps less 5 ps for the
+# nets that are routed again (see rxb_trim_clock_pads)
+set insertion_cap 345.0
+
 source $::env(SCRIPTS_DIR)/load.tcl
 if {$eco_mode eq "func"} {
   load_design $input 5_route.sdc
@@ -74,6 +79,24 @@ if {$eco_mode eq "shift"} {
 }
 rxb_report_slack "eco $eco_mode: before"
 
+# The latest register clock pin of a core clock and its latency, SRAM
+# clock pins left out, as the clock figures leave them
+proc rxb_latest_register {clock} {
+  set latest NULL
+  set worst -1e9
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || abs($arrival) > 1e6} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    if {$arrival > $worst} {
+      set worst $arrival
+      set latest $iterm
+    }
+  }
+  list $latest $worst
+}
+
 # The nets that the functional session changed or listed. A list that
 # cannot be read stops the shift session.
 set func_reroute {}
@@ -91,6 +114,13 @@ if {$eco_mode eq "shift"} {
 set missed 0
 foreach {scene side} {WC max WC min TC min BC min} {
   if {[sta::worst_slack -$side -scene $scene] < 0} { set missed 1 }
+}
+if {$eco_mode eq "func"} {
+  foreach clock {clk_n clk_s} {
+    set latency [lindex [rxb_latest_register $clock] 1]
+    utl::report [format "eco func: before: %s latest register %.1f ps" $clock $latency]
+    if {$latency > $insertion_cap} { set missed 1 }
+  }
 }
 if {!$missed && ![llength $func_reroute]} {
   file copy -force $::env(RESULTS_DIR)/$input $::env(RESULTS_DIR)/$output
@@ -212,9 +242,79 @@ proc rxb_mend_hold {count} {
   utl::report "eco: $mended hold endpoints mended with a delay cell"
 }
 
+# ----------------------------------------------------------------------
+# Clock insertion: the balance (clock_balance.tcl) pads each branch to
+# the latest median on placement parasitics, and routed leaf wires make
+# some gated leaves later than it saw. On backend_9's final database the
+# latest clk_s register read 350.1 ps at SS against the limit of 350, in
+# the prefetch and write-stage leaves of cells 2_0 and 4_0, 30 ps above
+# the clock's median, where the tree stage had read them 15 ps above it.
+# While the latest register of a core clock is later than the cap on the
+# extracted parasitics, the delay buffer of the balance nearest to it on
+# its clock path is taken out, which makes every register below that
+# buffer one delay step earlier. The repair that follows mends the hold
+# and setup that this moves.
+# ----------------------------------------------------------------------
+proc rxb_trim_clock_pads {cap rounds} {
+  set block [ord::get_db_block]
+  set removed 0
+  set done {}
+  for {set round 0} {$round < $rounds && [llength $done] < 2} {incr round} {
+    foreach clock {clk_n clk_s} {
+      if {$clock in $done} continue
+      lassign [rxb_latest_register $clock] iterm latency
+      if {$iterm eq "NULL"} {
+        utl::error FLW 965 "eco: no register clock pin of $clock timed"
+      }
+      set sink "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      if {$latency <= $cap} {
+        utl::report [format "eco: %s latest register %s at %.1f ps, within %.1f" $clock $sink $latency $cap]
+        lappend done $clock
+        continue
+      }
+      set net [$iterm getNet]
+      set pad NULL
+      for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        set driver [rxb_net_driver $net]
+        if {$driver eq "NULL"} break
+        if {[string match rxb_clock_pad_* [$driver getName]]} {
+          set pad $driver
+          break
+        }
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+          set net [[$driver findITerm CLK] getNet]
+        } else {
+          set net [rxb_input_net $driver]
+        }
+      }
+      if {$pad eq "NULL"} {
+        utl::report [format "eco: %s latest register %s at %.1f ps, no delay buffer above it" $clock $sink $latency]
+        lappend done $clock
+        continue
+      }
+      # remove_buffers takes every buffer when its list is empty
+      set name [$pad getName]
+      if {[llength [get_cells -quiet $name]] != 1} {
+        utl::error FLW 966 "eco: delay buffer $name not found by the timer"
+      }
+      remove_buffers $name
+      if {[$block findInst $name] ne "NULL"} {
+        utl::error FLW 967 "eco: delay buffer $name was not removed"
+      }
+      incr removed
+      utl::report [format "eco: %s latest register %s at %.1f ps, delay buffer %s removed" $clock $sink $latency $name]
+    }
+  }
+  foreach clock {clk_n clk_s} {
+    lassign [rxb_latest_register $clock] iterm latency
+    utl::report [format "eco: %s latest register at %.1f ps after %d delay buffers removed" $clock $latency $removed]
+  }
+}
+
 # scan_mode buffering and the shift-mode balance are made before routing
 # (cts_post.tcl, route_pre_grt.tcl).
 if {$eco_mode eq "func"} {
+  rxb_trim_clock_pads $insertion_cap 8
   rxb_split_clock_leaves 60
 
   # Slew and capacitance on the extracted parasitics: sign-off read 358
