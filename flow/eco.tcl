@@ -255,31 +255,33 @@ proc rxb_mend_hold {count} {
 # buffer one delay step earlier. The repair that follows mends the hold
 # and setup that this moves.
 # ----------------------------------------------------------------------
-proc rxb_trim_clock_pads {cap rounds} {
+proc rxb_trim_clock_pads {cap} {
   set block [ord::get_db_block]
-  set removed 0
-  set done {}
-  for {set round 0} {$round < $rounds && [llength $done] < 2} {incr round} {
-    foreach clock {clk_n clk_s} {
-      if {$clock in $done} continue
-      lassign [rxb_latest_register $clock] iterm latency
-      if {$iterm eq "NULL"} {
-        utl::error FLW 965 "eco: no register clock pin of $clock timed"
-      }
-      set sink "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-      if {$latency <= $cap} {
-        utl::report [format "eco: %s latest register %s at %.1f ps, within %.1f" $clock $sink $latency $cap]
-        lappend done $clock
-        continue
-      }
+  # The buffers are chosen on the timing of the routed database, each
+  # taken as making the registers below it earlier by its own delay, and
+  # taken out together afterwards: the timer cannot estimate a merged
+  # net until the global router has routed it again (GRT-0703).
+  set chosen [dict create]
+  foreach clock {clk_n clk_s} {
+    set late {}
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival eq "" || abs($arrival) > 1e6 || $arrival <= $cap} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      if {[[[$iterm getInst] getMaster] isBlock]} continue
+      lappend late [list $iterm $arrival]
+    }
+    set left 0
+    foreach entry [lsort -real -decreasing -index 1 $late] {
+      lassign $entry iterm latency
+      # Delay buffers on the register's clock path, nearest first
+      set pads {}
       set net [$iterm getNet]
-      set pad NULL
       for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
         set driver [rxb_net_driver $net]
         if {$driver eq "NULL"} break
         if {[string match rxb_clock_pad_* [$driver getName]]} {
-          set pad $driver
-          break
+          lappend pads $driver
         }
         if {[string match ICG* [[$driver getMaster] getName]]} {
           set net [[$driver findITerm CLK] getNet]
@@ -287,34 +289,70 @@ proc rxb_trim_clock_pads {cap rounds} {
           set net [rxb_input_net $driver]
         }
       }
-      if {$pad eq "NULL"} {
-        utl::report [format "eco: %s latest register %s at %.1f ps, no delay buffer above it" $clock $sink $latency]
-        lappend done $clock
-        continue
+      set predicted $latency
+      foreach pad $pads {
+        if {[dict exists $chosen [$pad getName]]} {
+          set predicted [expr {$predicted - [dict get $chosen [$pad getName]]}]
+        }
       }
-      # remove_buffers takes every buffer when its list is empty
-      set name [$pad getName]
-      if {[llength [get_cells -quiet $name]] != 1} {
-        utl::error FLW 966 "eco: delay buffer $name not found by the timer"
+      foreach pad $pads {
+        if {$predicted <= $cap} break
+        set name [$pad getName]
+        if {[dict exists $chosen $name]} continue
+        set delay [expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+        dict set chosen $name $delay
+        set predicted [expr {$predicted - $delay}]
+        utl::report [format "eco: %s register %s/%s at %.1f ps, delay buffer %s (%.1f ps) to go" $clock \
+          [[$iterm getInst] getName] [[$iterm getMTerm] getName] $latency $name $delay]
       }
-      remove_buffers $name
-      if {[$block findInst $name] ne "NULL"} {
-        utl::error FLW 967 "eco: delay buffer $name was not removed"
-      }
-      incr removed
-      utl::report [format "eco: %s latest register %s at %.1f ps, delay buffer %s removed" $clock $sink $latency $name]
+      if {$predicted > $cap} { incr left }
     }
+    utl::report "eco: $clock: [llength $late] registers later than $cap ps, $left of them with no delay buffer left to take"
+  }
+
+  # Each buffer's loads go onto its input net
+  set merged {}
+  dict for {name delay} $chosen {
+    set inst   [$block findInst $name]
+    set input  [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $inst} { lappend loads $iterm }
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    lappend merged [$input getName]
+  }
+  # The merged nets are routed again globally before the timer reads them
+  global_route -end_incremental -allow_congestion
+  global_route -start_incremental
+  foreach name [lsort -unique $merged] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set sta_net [sta::find_net $name]
+    if {$sta_net eq "NULL" || $sta_net eq ""} {
+      utl::error FLW 968 "eco: merged clock net $name not found by the timer"
+    }
+    est::estimate_parasitic_net $sta_net
   }
   foreach clock {clk_n clk_s} {
     lassign [rxb_latest_register $clock] iterm latency
-    utl::report [format "eco: %s latest register at %.1f ps after %d delay buffers removed" $clock $latency $removed]
+    utl::report [format "eco: %s latest register at %.1f ps after %d delay buffers taken out" $clock $latency [dict size $chosen]]
   }
 }
 
 # scan_mode buffering and the shift-mode balance are made before routing
 # (cts_post.tcl, route_pre_grt.tcl).
 if {$eco_mode eq "func"} {
-  rxb_trim_clock_pads $insertion_cap 8
+  rxb_trim_clock_pads $insertion_cap
   rxb_split_clock_leaves 60
 
   # Slew and capacitance on the extracted parasitics: sign-off read 358
