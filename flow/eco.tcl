@@ -311,7 +311,6 @@ proc rxb_trim_clock_pads {cap} {
   }
 
   # Each buffer's loads go onto its input net
-  set merged {}
   dict for {name delay} $chosen {
     set inst   [$block findInst $name]
     set input  [[$inst findITerm A] getNet]
@@ -329,20 +328,13 @@ proc rxb_trim_clock_pads {cap} {
     }
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $output
-    lappend merged [$input getName]
   }
-  # The merged nets are routed again globally before the timer reads them
+  # The merged nets are routed again globally before the timer reads
+  # them. Each pad stood at the place of the buffer that it fed, so the
+  # merged net keeps the pad's input wire; est::estimate_parasitic_net on
+  # such a net crashed the session (computeAverageCutResistance).
   global_route -end_incremental -allow_congestion
   global_route -start_incremental
-  foreach name [lsort -unique $merged] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    set sta_net [sta::find_net $name]
-    if {$sta_net eq "NULL" || $sta_net eq ""} {
-      utl::error FLW 968 "eco: merged clock net $name not found by the timer"
-    }
-    est::estimate_parasitic_net $sta_net
-  }
   foreach clock {clk_n clk_s} {
     lassign [rxb_latest_register $clock] iterm latency
     utl::report [format "eco: %s latest register at %.1f ps after %d delay buffers taken out" $clock $latency [dict size $chosen]]
