@@ -215,8 +215,8 @@ export RXB_CLOCK_ROUTING_LAYERS = M5-M7
 # stock tree. On the trunk of backend_7, sign-off's extraction shows the
 # clk_apb tree late instead: its registers capture from core registers
 # with hold missed by up to 77.7/45.3/27.0 ps at SS/TT/FF (285 endpoints
-# at SS), while the paths the other way keep over 150 ps at SS and miss
-# by 17.4 ps at FF on two synchroniser inputs. Each BUFx2 of the row adds
+# at SS), while the paths the other way keep 61.8 ps at SS and miss by
+# 17.4 ps at FF on two synchroniser inputs. Each BUFx2 of the row adds
 # about 25 ps at SS. Four fewer move the tree about 100 ps earlier at SS,
 # which leaves about 20 ps on the core-to-clk_apb paths at every corner;
 # the two synchroniser inputs at FF are left to hold repair.

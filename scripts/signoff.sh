@@ -37,6 +37,29 @@ step build make views
 step picture make picture
 
 # ======================================================================
+# Sign-off, both modes at every corner, beside the project checks
+# ======================================================================
+
+# OPEN passes here: everything that failed stands in signoff/pending.
+# SIGNOFF_RECORD=1 renews runs/signoff.csv from this run's figures, after
+# a change that moves them; the file is then committed. Sign-off runs on
+# 11 of the 15 cores while the project checks, which read the same final
+# database, use the others (4 threads each, one at a time).
+RECORD=""
+if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
+  RECORD="--record"
+fi
+SIGNOFF_JOBS=${SIGNOFF_JOBS:-11}
+rm -f $LOGS/signoff.status
+( if signoff run signoff/rxb.toml --out $OUT -j $SIGNOFF_JOBS $RECORD > $LOGS/signoff.raw 2>&1 \
+     && grep -Eq '^SIGNOFF (PASS|OPEN)' $LOGS/signoff.raw; then
+    echo ok > $LOGS/signoff.status
+  else
+    echo FAIL > $LOGS/signoff.status
+  fi ) &
+signoff_job=$!
+
+# ======================================================================
 # Project checks on the final database
 # ======================================================================
 
@@ -49,18 +72,20 @@ step check_views_selftest make check-views-selftest
 step check_floorplan make check-floorplan
 step check_floorplan_selftest make check-floorplan-selftest
 
-# ======================================================================
-# Sign-off, both modes at every corner
-# ======================================================================
-
-# OPEN passes here: everything that failed stands in signoff/pending.
-# SIGNOFF_RECORD=1 renews runs/signoff.csv from this run's figures, after
-# a change that moves them; the file is then committed.
-RECORD=""
-if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
-  RECORD="--record"
+# The sign-off step is judged once its run has ended
+echo "=== signoff"
+wait $signoff_job
+cp $LOGS/signoff.raw $LOGS/signoff.log
+if [ "$(cat $LOGS/signoff.status 2>/dev/null)" = ok ]; then
+  passed=$((passed + 1))
+  echo "ok   signoff"
+else
+  failed=$((failed + 1))
+  failures+=(signoff)
+  echo "FAIL signoff (last lines of $LOGS/signoff.log follow)"
+  tail -25 "$LOGS/signoff.log"
 fi
-step signoff bash -c "signoff run signoff/rxb.toml --out $OUT -j 12 $RECORD | tee $LOGS/signoff.raw; grep -Eq '^SIGNOFF (PASS|OPEN)' $LOGS/signoff.raw"
+tail -5 $LOGS/signoff.raw
 
 echo
 for name in "${failures[@]}"; do
