@@ -255,10 +255,10 @@ gds: final
 VIEWS          := $(CURDIR)/build/views
 VIEW_CORNERS   := WC TC BC
 
-# Shift mode binds in hold, at SS in run signoff_1, and its model is
-# written at that corner alone. check-views fails when the worst shift
-# hold of the database lies at another corner.
-VIEW_SHIFT_CORNER ?= WC
+# Shift mode binds in hold, at SS in run signoff_1 and at FF on backend_9's
+# final database, so its model is written at every corner as well.
+# check-views fails when the model of the corner where the database's
+# shift hold binds is missing.
 
 # One session a corner: with several corners loaded, every view gets the
 # slow corner's clock-to-output. The mode SDCs are written first, from
@@ -267,7 +267,7 @@ VIEW_SHIFT_CORNER ?= WC
 # every arc. The platform's extraction rules are for one corner, so there
 # is one SPEF, rxb.spef, for all three.
 VIEW_SESSIONS   = lef:func: sdc:func: sdc:shift: $(addprefix model:func:,$(VIEW_CORNERS)) \
-                  model:shift:$(VIEW_SHIFT_CORNER)
+                  $(addprefix model:shift:,$(VIEW_CORNERS))
 
 views: final
 	@$(call inputs_hash,$(STAMPS)/final flow/views.tcl constraints/rxb_func.sdc constraints/rxb_shift.sdc \

@@ -268,6 +268,8 @@ File                        Contents
 ``rxb_func_TT.lib``         timing model of the ``func`` mode at TT
 ``rxb_func_FF.lib``         timing model of the ``func`` mode at FF
 ``rxb_shift_SS.lib``        timing model of the ``shift`` mode at SS
+``rxb_shift_TT.lib``        timing model of the ``shift`` mode at TT
+``rxb_shift_FF.lib``        timing model of the ``shift`` mode at FF
 ``rxb.v``                   final netlist with scan
 ``rxb.spef``                parasitics extracted from the final layout
 ``rxb_func.sdc``            constraints of the ``func`` mode (section 8.3)
@@ -314,6 +316,8 @@ Model                  Mode     Corner ORFS   Clock pins
 ``rxb_func_TT.lib``    func     TT     TC     ``clk_n``, ``clk_s``, ``clk_apb``
 ``rxb_func_FF.lib``    func     FF     BC     ``clk_n``, ``clk_s``, ``clk_apb``
 ``rxb_shift_SS.lib``   shift    SS     WC     ``scan_clk``
+``rxb_shift_TT.lib``   shift    TT     TC     ``scan_clk``
+``rxb_shift_FF.lib``   shift    FF     BC     ``scan_clk``
 ====================== ======== ====== ====== ==============================
 
 A session reads its mode's SDC of section 8.3 without the driving cells,
@@ -350,14 +354,16 @@ functional clocks, the three resets and ``scan_mode`` in the ``shift``
 model. The inputs that the register file ignores (``apb_paddr[1:0]`` and
 ``apb_pprot``) have none in any model.
 
-The shift model is made at the corner where shift mode binds. Its setup
-has more than 1.8 ns to spare (run signoff_1), so hold decides. In shift
-mode the three roots pass ``scan_clk`` into trees that were balanced for
-their own clocks, and their spread grows with cell delay, so hold was
-worst at SS in run signoff_1 (-240.2, -210.5 and -200.3 ps at SS, TT and
-FF). The model is therefore written at SS (``VIEW_SHIFT_CORNER`` in the
-Makefile), and ``make check-views`` fails when the worst register hold of
-the shift mode lies at another corner of the database at hand.
+The shift model is wanted at the corner where shift mode binds. Its
+setup has more than 1.8 ns to spare (run signoff_1), so hold decides. In
+shift mode the three roots pass ``scan_clk`` into trees that were
+balanced for their own clocks, and their spread grows with cell delay,
+so hold was worst at SS in run signoff_1 (-240.2, -210.5 and -200.3 ps
+at SS, TT and FF), while on backend_9's final database the shift hold
+that ``make check-views`` measures was worst at FF. The shift model is
+therefore written at SS, TT and FF, like the functional one, and
+``make check-views`` fails when the model of the corner where the
+database's shift hold binds is missing.
 
 8.3 SDC
 -------
@@ -381,7 +387,7 @@ items are listed below.
 Item                                 Passes when
 ==================================== ======================================
 ``files``                            every view is present and not empty,
-                                     with one shift model
+                                     with a shift model at each corner
 ``lef outline``                      the size equals the die's
 ``lef pin names``                    the signal pins equal the database's
 ``lef pin directions``               each pin has its database direction
@@ -412,8 +418,8 @@ Item                                 Passes when
                                      lie within 0.5 ps of the database's
                                      timing at that corner, under the
                                      model's conditions
-``liberty shift corner``             the shift model is at the corner of
-                                     the worst shift-mode hold slack
+``liberty shift corner``             a shift model stands at the corner
+                                     of the worst shift-mode hold slack
 ==================================== ======================================
 
 9 Scan

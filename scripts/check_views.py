@@ -65,10 +65,8 @@ UNTIMED = {
 
 
 def view_files(views):
-    shift = sorted(glob.glob(os.path.join(views, "rxb_shift_*.lib")))
     names = ["rxb.gds", "rxb.lef", "rxb.v", "rxb.spef", "rxb_func.sdc", "rxb_shift.sdc"]
-    names += ["rxb_func_%s.lib" % corner for corner in CORNERS]
-    names += [os.path.basename(path) for path in shift] or ["rxb_shift_<corner>.lib"]
+    names += ["rxb_%s_%s.lib" % (mode, corner) for mode in MODES for corner in CORNERS]
     return names
 
 
@@ -657,8 +655,8 @@ def run(views, odb, spef, work):
     names = view_files(views)
     missing = [name for name in names if not os.path.isfile(os.path.join(views, name))
                or os.path.getsize(os.path.join(views, name)) == 0]
-    shift_views = [name for name in names if name.startswith("rxb_shift_") and name.endswith(".lib")]
-    report.item("files", not missing and len(shift_views) == 1, "%d views in %s; missing or empty: %s" % (
+    shift_views = [name for name in names if name.startswith("rxb_shift_") and name not in missing]
+    report.item("files", not missing, "%d views in %s; missing or empty: %s" % (
         len(names) - len(missing), views, " ".join(missing) or "none"))
 
     for path, what in ((odb, "database"), (spef, "SPEF")):
@@ -693,19 +691,17 @@ def run(views, odb, spef, work):
         else:
             report.item("sdc %s" % mode, False, "no rxb_%s.sdc" % mode)
 
-    # Functional models at every corner, the shift model where shift hold binds
+    # Models of both modes at every corner, among them the shift model at
+    # the corner where shift hold binds
     worst_hold = {}
     for mode in MODES:
         for corner in CORNERS:
             name = "rxb_%s_%s.lib" % (mode, corner)
-            wanted = mode == "func" or name in shift_views
             figures = timing_figures(work, odb, spef, mode, corner, PORTS[mode])
             if figures:
                 for words in figures:
                     if words[0] == "worst_hold" and words[1] != "none":
                         worst_hold[(mode, corner)] = float(words[1])
-            if not wanted:
-                continue
             if present(name):
                 check_liberty(report, os.path.join(views, name), mode, corner, layout, figures)
             else:
@@ -717,9 +713,10 @@ def run(views, odb, spef, work):
             " ".join("%s %s" % item for item in shift_slack.items()), " ".join(shift_views) or "none"))
     else:
         binding = min(CORNERS, key=lambda corner: shift_slack[corner])
-        chosen = shift_views[0][len("rxb_shift_"):-len(".lib")]
-        report.item("liberty shift corner", chosen == binding, "view at %s; shift hold %s ps, binding at %s" % (
-            chosen, ", ".join("%.1f at %s" % (shift_slack[corner], corner) for corner in CORNERS), binding))
+        chosen = " ".join(name[len("rxb_shift_"):-len(".lib")] for name in shift_views)
+        report.item("liberty shift corner", "rxb_shift_%s.lib" % binding in shift_views,
+                    "views at %s; shift hold %s ps, binding at %s" % (
+                        chosen, ", ".join("%.1f at %s" % (shift_slack[corner], corner) for corner in CORNERS), binding))
     return report
 
 
