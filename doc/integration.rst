@@ -521,21 +521,21 @@ judged (backend_2).
 11 Open items
 =============
 
-The block is not released. The figures above come from the runs named
-with them; the items still open are listed below. Run backend_8 routed
-the block with the shift-mode delay row and the ``scan_mode`` repeaters
-set from backend_7's extraction, and run backend_9 took that database
-through both ECO sessions to a routed database with no marker. On its
-final database sign-off's slack and electrical groups pass in both
-modes at every corner, and the full ``signoff run`` gave SIGNOFF PASS
-on it; the project's own checks have not run on it.
+The block is not released and not signed off at this commit. The
+figures above come from the runs named with them. Run backend_9's final
+database (built in a folder routed by backend_8) gave SIGNOFF PASS, and
+the project's checks on it passed but for ``clk_s`` insertion (350.1 ps
+at SS) and the single shift model's corner. Run backend_10, one ``make
+signoff`` from an empty build folder at commit 29fcf49, met the
+insertion delay and passed every project check and the views check, but
+sign-off failed on functional setup.
 
 =============================== ======================================================= ===============
 Item                            State                                                   Run
 =============================== ======================================================= ===============
-Insertion delay                 ``clk_s`` 363.3 ps at SS at one gated leaf against       backend_7,
-                                350 ps (median 320.0 ps); 350.1 ps in backend_9's       backend_9
-                                final report, which ``make checks`` has not judged
-Views                           built from backend_9's final database (SIGNOFF          backend_9
-                                PASS); the view checks have not run on them
+Functional setup                -113.3 ps at SS from ``in1_cell_valid`` into            backend_10
+                                ``u_intake1``, behind a 133 ps delay cell that the
+                                ECO's shift session put on the port
+Views                           built from backend_10's final database (SIGNOFF         backend_10
+                                FAIL on slack); ``make check-views`` passed on them
 =============================== ======================================================= ===============

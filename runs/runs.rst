@@ -89,6 +89,9 @@ backend_9   eco func     +5.3      --        --         --        5747  --      
 backend_9   eco func     +1.4      0         +5.8       --        0     --             205663b, 49c2c1f, 2,397 nets     94 min
 backend_9   eco shift    --        --        -1.7       --        0     --             205663b, 49c2c1f, shift hold     82 min
 backend_9   final        +1.4      0         +0.07      --        0     12,284.9       205663b, sign-off --only slack   13 min
+backend_10  route        --        --        --         --        0     12,179.9       205663b, 29fcf49, empty build    75 min
+backend_10  eco          +5.4      --        -0.5       --        0     --             205663b, one route, 6,060 nets   78 min
+backend_10  final        -113.3    -0.54     +7.7       --        0     12,285.6       205663b, SIGNOFF FAIL, slack     4 h 9 min
 =========== ============ ========= ========= ========== ========= ===== ============== ================================ ============
 
 2 Records
@@ -147,3 +150,7 @@ backend_9   final        +1.4      0         +0.07      --        0     12,284.9
 * backend_9.rst: the ECO on backend_8's routed database, the cause of
   its lost pin access (scan-enable bars) and of the markers left by a
   retry in the same session, and the restart from the session's input.
+* backend_10.rst: the project checks on backend_9's final database, the
+  latest-register trim and the one ECO route, and one ``make signoff``
+  from an empty build folder (4 h 9 min), which failed sign-off on a
+  functional setup path that the shift session's hold repair slowed.

@@ -22,12 +22,32 @@ ends of the outer pairs and the delivery pins beside the crossbar.
 
 ## Status
 
-`signoff run signoff/rxb.toml` gave **SIGNOFF PASS** (29 checks passed,
-five not applicable) on the final database of run backend_9, built at
-commit 49c2c1f. The project's own checks have not run on that database
-and its insertion-delay item stays open, so release 1.0 has not been
-made. The runs below give the figures, and each figure names its run.
+The block is **not signed off at this commit**. One `SIGNOFF_RECORD=1
+make signoff` at commit 29fcf49 in a fresh clone with an empty `build/`
+(run backend_10, 4 hours 9 minutes) built every stage and passed 10 of
+the 11 steps of `scripts/signoff.sh`, every project check among them,
+with the insertion delay now met (`clk_s` 339.5 ps at SS); but
+`signoff run` gave **SIGNOFF FAIL** on slack alone (27 checks passed):
+functional setup -113.3 ps at SS on five paths from `in1_cell_valid`
+into `u_intake1`, behind a delay cell that the ECO's shift session put
+on that port. `signoff/pending` holds that row. Release 1.0 has not
+been made. The earlier `SIGNOFF PASS` (29 checks passed) on run
+backend_9's final database, built at commit 49c2c1f in a build folder
+routed by backend_8, still stands for that database, and
+`runs/signoff.csv` holds its figures; the picture above is that
+database. The runs below give the figures, and each figure names its
+run.
 
+- Run backend_10 (commits 5d61347 to 29fcf49): the project's checks on
+  backend_9's final database passed but for `clk_s` insertion (350.1 ps
+  at SS) and the views check, whose single shift model stood at SS where
+  that database's shift hold binds at FF; the views now hold the shift
+  model at SS, TT and FF. The ECO's functional session takes out, on
+  its extraction, the balance's delay buffers above any register later
+  than 345 ps, and both sessions' edits now share one detailed route
+  (ECO 78 minutes against 176); sign-off runs beside the project
+  checks. Then the `make signoff` above, whose stages up to the detailed
+  route equal backend_8's. Its record is `runs/backend_10.rst`.
 - Run backend_9 (commits 7b91f1f and 49c2c1f, on backend_8's routed
   database): the ECO in both sessions. The ECO now routes every
   scan-enable net again, since a kept wire at the far end of a
@@ -130,6 +150,16 @@ Closed at this commit:
   share, the four-state run of the final netlist, the scan shift through
   all 16 chains, the views and floorplan checks with their self-tests
   (backend_7).
+- Run time: one `make signoff` from an empty `build/` took 4 hours
+  9 minutes (backend_10), within the five-hour aim: 3 minutes to the
+  floorplan, 18 for placement, 11 for the tree, 17 for the global route,
+  75 for the detailed route, 78 for the ECO (one route for both
+  sessions), 6 for the final database, 8 for the views and picture, and
+  34 for the project checks with sign-off beside them.
+- Insertion delay: `clk_n` 328.3 and `clk_s` 339.5 ps at SS, 263.0 and
+  269.3 at TT, 230.8 and 236.2 at FF, by `make checks` on backend_10.
+- CI: 5 of 5 in 1,069 s (local run on a clean clone with an empty
+  `HOME`, commit 29fcf49), within the aim of 20 minutes.
 - On backend_9's final database (commit 49c2c1f), sign-off's slack and
   electrical groups: setup, hold, recovery, pulse width and output
   timing in the functional and shift modes at SS, TT and FF, and slew,
@@ -140,39 +170,16 @@ Closed at this commit:
 Open at this commit (the project's own items stand in `signoff/pending`
 under keys without a colon, the sign-off misses under their check names):
 
-- Release: sign-off passed on backend_9's final database, but the
-  project's checks (scan shift, hold buffers by class, clock figures,
-  four-state run, views, floorplan) have not run on it, the
-  insertion-delay item below stays in `signoff/pending`, and that
-  database came from a build folder routed by backend_8, not from one
-  `make signoff` on an empty `build/`. Release 1.0 has not been made.
-- Insertion delay: `clk_s` 363.3 ps at SS on backend_7 against 350 ps, at
-  eleven registers of one gated leaf (median 320.0 ps). The clock balance
-  pads each branch to the latest median, and this leaf stands 43 ps after
-  the clock's median (a leaf buffer of 42 ps behind a clock-gate copy); a
-  balance that bounds each branch's latest register is the next change
-  (clock stage). backend_9's final report (the flow's own timing) reads
-  `clk_s` 350.1 ps at SS; `make checks` has not judged it.
-- The ECO's route: the stock schedule routes the whole block's windows
-  in its first three passes, in each session: 94 minutes for the
-  functional session of backend_9 (85 of them in the route) and
-  82 (74 in the route) for the shift session. backend_7 found that the second
-  and third passes mend little; a schedule of one incremental pass and
-  then the DRC passes left 855 markers on backend_8, but only after a
-  retry in the same session, which is now known to leave such markers
-  with the stock schedule too, so that schedule has not been judged on
-  its own.
-- Run time: from an empty `build/`, 40 minutes to the end of the global
-  route, 84 for the detailed route (backend_8), 94 and 82 for
-  the two ECO sessions (backend_9), 23 for the final database and views,
-  37 for the project's checks and 23 for sign-off (backend_7): about
-  6 hours 23 minutes, over the five-hour aim.
+- Functional setup after the ECO: -113.3 ps at SS on backend_10
+  (`in1_cell_valid` into `u_intake1`), from a 133 ps delay cell that the
+  shift session's hold repair put on the port while only the shift mode
+  was loaded. The shift session must keep functional setup (timing the
+  functional mode after it, or a repair of its own); not yet changed.
+- Release: needs one `make signoff` from an empty `build/` with
+  `SIGNOFF PASS` and an empty `signoff/pending`, then `signoff run
+  --release`. Not made.
 - Size: 80,800 placed cells (backend_7) against the plan's 48,000. The
   base logic (14,061 flip-flops) is about twice the plan's estimate.
-- CI took 18 minutes (1,077 s, local run on e6dba65) on this machine,
-  within the aim of 20, and 1,225 s on 012848c; on the previous machine
-  it took 45. Placement is most
-  of it, and no step has been cut or run beside another since.
 
 ## Targets and results
 
@@ -188,12 +195,12 @@ and the run that gave it.
 | Line and branch coverage | 90% | 100% and 100% | present RTL, `signoff --only coverage` |
 | Mutants caught, all modules and control | 26 of 30, 14 of 20 | 30 of 30 and 18 of 20; 29 of 30 (the survivor is an unreachable term) and 18 of 20 | present RTL, `signoff --only mutants` on backend_6's build at 8257516; in CI on e226635 |
 | Gate-level bench, both netlists | every run | 24 of 24 | sign-off of backend_7 |
-| Setup at SS, functional mode | 0 ps | +1.4 ps; -0.4 ps on backend_7, -132.8 ps on signoff_1 | `signoff run --only slack` on backend_9; sign-off of backend_7; signoff_1 |
+| Setup at SS, functional mode | 0 ps | -113.3 ps (miss, final report) on backend_10; +1.4 ps on backend_9, -0.4 ps on backend_7, -132.8 ps on signoff_1 | sign-off of backend_10; `signoff run --only slack` on backend_9; sign-off of backend_7; signoff_1 |
 | Placed setup at SS, before repair | about -47 ps | -10.9 ps (-2.8 ps after placement repair); -77.6 ps with the delivery pins beyond the inner pairs | backend_6; backend_5 |
 | Setup at SS, shift mode | 0 ps | +1,281.5 ps | `signoff run --only slack` on backend_9 |
 | Hold at SS, TT, FF, functional mode | 0 ps | +26.8, +16.8, +8.9 ps | `signoff run --only slack` on backend_9 |
 | Hold at SS, TT, FF, shift mode | 0 ps | +0.07, +3.4, +0.2 ps; -77.7, -63.0, -61.4 ps on backend_7, -240.2, -210.5, -200.3 ps on signoff_1 | `signoff run --only slack` on backend_9; sign-off of backend_7; signoff_1 |
-| Insertion delay, clk_n and clk_s | 350 ps | 332.2 and 363.3 ps at SS (miss on clk_s, one register), 261.3 and 291.4 ps at TT, 231.3 and 254.2 ps at FF | `make checks` on backend_7 |
+| Insertion delay, clk_n and clk_s | 350 ps | 328.3 and 339.5 ps at SS, 263.0 and 269.3 ps at TT, 230.8 and 236.2 ps at FF; 363.3 ps (clk_s, SS) on backend_7 | `make checks` on backend_10; backend_7 |
 | Skew, clk_n and clk_s | 80 ps | 43.7 and 62.9 ps at SS, 34.5 and 56.3 at TT, 35.8 and 54.3 at FF | `make checks` on backend_7 |
 | Median sink latencies matched | 25 ps | 8.5, 5.1, 3.6 ps at SS, TT, FF | `make checks` on backend_7 |
 | Hold-repair buffers | 9% of cell area | 3.40% at SS, TT and FF | `make checks` on backend_7 |
@@ -243,9 +250,8 @@ lock,design,bench,coverage,mutants` beside the flow through global
 placement (`make place`), then the floorplan and scan check with its
 self-test and `signoff run --early` on the placed database, and ends with
 a line `N passed, N failed in S s`. A local run on a clean clone with
-an empty `HOME` (commit e6dba65) passed 5 of 5 in 1,077 s: the function
-checks 231 s beside the flow's 969 s of synthesis and placement, and
-`signoff run --early` 104 s. Placement is most of it; the aim is 20
+an empty `HOME` (commit 29fcf49) passed 5 of 5 in 1,069 s, the function
+checks 204 s of it beside the flow's synthesis and placement. Placement is most of it; the aim is 20
 minutes.
 
 `make signoff` builds every stage from the committed files (synthesis,
@@ -255,19 +261,19 @@ project's own checks on the final database (scan shift simulation, hold
 buffers by class, corner and mode, clock figures, SLVT share, four-state
 run, view checks, floorplan and scan targets, with their self-tests) and
 then `signoff run signoff/rxb.toml` in both modes at every corner.
-In run backend_7, from an empty `build/`, the stages through global
-route took 40 minutes, the detailed route 77 (14 threads), the ECO 66,
-the final database and views 23, the project's checks 37 and sign-off
-at `-j 12` 23: 4 hours 26 minutes of stages, run one after another. `SIGNOFF_RECORD=1 make signoff` also writes the run's main
+In run backend_10, from an empty `build/`, the whole target took 4 hours
+9 minutes, sign-off at `-j 11` running beside the project's checks.
+`SIGNOFF_RECORD=1 make signoff` also writes the run's main
 figures to `runs/signoff.csv` (through `signoff run --record`), which
 sign-off's record check then holds later runs to.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
-`make grt`, `make route`, `make eco` (a functional and then a shift-mode
-session, each repairing on extracted parasitics and rerouting only the
-changed nets, each passing its database on when no slack is missed,
-and each run again from its input, at most three times, when its router
-loses a pin's access point), `make final`, `make views`, `make check-views` and
+`make grt`, `make route`, `make eco` (a functional session that repairs on extracted
+parasitics, taking out balance delay buffers above any register later
+than 345 ps, and leaves its changed nets to route; then a shift-mode
+session that repairs shift hold and routes both sessions' nets in one
+detailed route, run again from its input, at most three times, when its
+router loses a pin's access point), `make final`, `make views`, `make check-views` and
 `make check-views-selftest`, `make holdbuf-report`, `make picture`,
 `make model` and `make model-selftest` (protocol models, outside CI),
 `make scan-sim` and `make scan-sim-cut`, `make bench-depths` (throughput
