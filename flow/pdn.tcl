@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # pdn.tcl
-# Power grid: rails, M5/M6 straps, M8/M9 mesh
+# Power grid: rails, M5/M6/M7 straps, M8/M9 mesh
 # ----------------------------------------------------------------------
 
 # Static drop estimate, TT at 0.70 V (3% is 21 mV per rail)
