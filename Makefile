@@ -215,10 +215,12 @@ eco: route
 	  echo "eco: up to date"; \
 	else \
 	  rm -f $(STAMPS)/eco $(STAMPS)/final $(STAMPS)/views $(RESULTS)/5_eco_func.odb $(RESULTS)/5_eco.odb \
-	    $(RESULTS)/5_eco_func_reroute.txt $(RESULTS)/5_eco_*noaccess.txt; \
+	    $(RESULTS)/5_eco_func_reroute.txt $(RESULTS)/5_eco_func_slack.txt $(RESULTS)/5_eco_*noaccess.txt; \
 	  $(ORFS) NUM_CORES=$(ROUTE_CORES) RXB_ECO_MODE=func \
 	    RUN_LOG_NAME_STEM=5_4_eco_func run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl; \
-	  test -f $(RESULTS)/5_eco_func.odb || exit 1; test -f $(RESULTS)/5_eco_func_reroute.txt || exit 1; \
+	  for file in 5_eco_func.odb 5_eco_func_reroute.txt 5_eco_func_slack.txt; do \
+	    test -f $(RESULTS)/$$file || exit 1; \
+	  done; \
 	  for try in 1 2 3; do \
 	    before=$$(if [ -f $(RESULTS)/5_eco_noaccess.txt ]; then wc -l < $(RESULTS)/5_eco_noaccess.txt; else echo 0; fi); \
 	    $(ORFS) NUM_CORES=$(ROUTE_CORES) RXB_ECO_CORES=$(ROUTE_CORES) RXB_ECO_MODE=shift \

@@ -17,12 +17,16 @@ set input  [dict get {func 5_route.odb shift 5_eco_func.odb} $eco_mode]
 set output [dict get {func 5_eco_func.odb shift 5_eco.odb} $eco_mode]
 
 set reroute_file $::env(RESULTS_DIR)/5_eco_func_reroute.txt
-set critical_file $::env(RESULTS_DIR)/5_eco_func_critical.txt
+set slack_file $::env(RESULTS_DIR)/5_eco_func_slack.txt
 
-# Functional setup slack below which the shift session puts no delay on
-# a net (ps): about the delay of the largest hold cell at SS (HB4xp67,
-# 133 ps in run backend_10) and a margin
-set shift_setup_guard 150.0
+# Functional setup slack below which the shift session's hold repair
+# leaves a net alone (ps). On backend_11 an HB4xp67 that the repair put
+# on in3_cell_pass[1] took 190 ps with its 9.7 fF of wire and load, and
+# its slew slowed the buffer behind it by about 50 ps, so a net needs
+# 240 ps and a margin. The functional session lists every net below
+# func_slack_limit, and a net not listed has at least that much.
+set shift_setup_guard 260.0
+set func_slack_limit  500.0
 
 # Latest register clock latency that the functional session allows a
 # core clock (ps, SS, extracted): the limit of 350 ps less 5 ps for the
@@ -113,35 +117,35 @@ if {$eco_mode eq "shift"} {
   set func_reroute [split [string trim [read [set f [open $reroute_file]]]] \n]
   close $f
   utl::report "eco shift: [llength $func_reroute] nets listed by the functional session"
-  if {![file exists $critical_file]} {
-    utl::error FLW 965 "eco shift: no functional slack list from the functional session ($critical_file)"
+  if {![file exists $slack_file]} {
+    utl::error FLW 965 "eco shift: no functional slack list from the functional session ($slack_file)"
   }
-  set func_critical [dict create]
-  foreach line [split [string trim [read [set f [open $critical_file]]]] \n] {
+  set func_slack [dict create]
+  foreach line [split [string trim [read [set f [open $slack_file]]]] \n] {
     if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
-      utl::error FLW 966 "eco shift: unreadable line in $critical_file: $line"
+      utl::error FLW 966 "eco shift: unreadable line in $slack_file: $line"
     }
-    dict set func_critical {*}$line
+    dict set func_slack {*}$line
   }
   close $f
-  utl::report "eco shift: [dict size $func_critical] nets below $shift_setup_guard ps of functional setup slack"
+  utl::report "eco shift: [dict size $func_slack] nets below $func_slack_limit ps of functional setup slack"
 }
 
 # ----------------------------------------------------------------------
-# Functional setup slack of every signal net below the guard, taken from
+# Functional setup slack of every signal net below the limit, taken from
 # the pins of the net (ps, worst over the corners). The shift session
 # times shift mode alone, so it reads this list to keep its hold delay off
 # nets that functional setup needs: on backend_10 a 133 ps delay cell on
 # in1_cell_valid left functional setup at -113.3 ps.
 # ----------------------------------------------------------------------
-proc rxb_write_critical_nets {file guard} {
+proc rxb_write_func_slack {file limit} {
   set block [ord::get_db_block]
   set worst [dict create]
   # A port's net is reached through the cell pins on it
   set pins [get_pins -hierarchical *]
   foreach pin $pins {
     set slack [get_property $pin slack_max]
-    if {![string is double -strict $slack] || $slack >= $guard} continue
+    if {![string is double -strict $slack] || $slack >= $limit} continue
     set net [[sta::sta_to_db_pin $pin] getNet]
     if {$net eq "NULL"} continue
     set name [$net getName]
@@ -154,7 +158,7 @@ proc rxb_write_critical_nets {file guard} {
     puts $f [list $name [format %.1f $slack]]
   }
   close $f
-  utl::report "eco func: [dict size $worst] nets below $guard ps of setup slack listed, [llength $pins] pins read"
+  utl::report "eco func: [dict size $worst] nets below $limit ps of setup slack listed, [llength $pins] pins read"
 }
 
 # With no slack missed and nothing left to route, the database passes on
@@ -255,48 +259,105 @@ proc rxb_split_clock_leaves {limit} {
 
 # ----------------------------------------------------------------------
 # Hold left after repair: repair_timing -hold leaves a few endpoints
-# (RSZ-0064, the bank write-data inputs in the trial on backend_2). Each
-# gets one delay cell ahead of its pin, where its setup slack allows.
+# (RSZ-0064, the bank write-data inputs in the trial on backend_2), and in
+# the shift session every endpoint behind a guarded net. Each gets delay
+# cells ahead of its pin, one at a time, until its hold slack reaches the
+# target or the setup budget of the pin is spent. An output port is
+# mended ahead of the buffer that drives it alone.
 # ----------------------------------------------------------------------
-proc rxb_mend_hold {count} {
+
+# Worst delay at SS of a delay cell that drives one nearby pin, with its
+# wire and the slack it takes through the slew at that pin (ps). The
+# Liberty tables give 35 to 85 ps at 1.5 fF. Each prediction rises to
+# the largest cost measured in the session.
+set ::rxb_mend_cost {HB1xp67_ASAP7_75t_R 50 HB2xp67_ASAP7_75t_R 70 HB3xp67_ASAP7_75t_R 90 HB4xp67_ASAP7_75t_R 115}
+
+# The pin to mend for an endpoint, or an empty string
+proc rxb_mend_pin {name} {
+  set pin [sta::find_pin $name]
+  if {$pin ne "" && ![$pin is_top_level_port]} {
+    return $pin
+  }
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { return "" }
+  set net [$bterm getNet]
+  if {[llength [$net getBTerms]] != 1 || [llength [$net getITerms]] != 1} { return "" }
+  set driver [rxb_net_driver $net]
+  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} { return "" }
+  set input [$driver findITerm A]
+  if {$input eq "NULL"} { return "" }
+  return [sta::find_pin [string map {\\ ""} "[$driver getName]/A"]]
+}
+
+proc rxb_mend_hold {count target} {
   set delay_cells [lmap name $::env(HOLD_DELAY_CELLS) { string cat */ $name }]
   unset_dont_use $delay_cells
   set mended 0
+  set added 0
   # Path ends go stale once timing updates, so names and slacks are
   # taken first.
   set ends {}
-  foreach path [find_timing_paths -path_delay min -group_path_count $count -endpoint_path_count 1 -slack_max 0] {
+  foreach path [find_timing_paths -path_delay min -group_path_count $count -endpoint_path_count 1 -slack_max $target] {
     lappend ends [list [get_full_name [[$path vertex] pin]] [expr {[$path slack] * 1e12}]]
   }
   set ends [lrange [lsort -real -index 1 $ends] 0 [expr {$count - 1}]]
   foreach end $ends {
     lassign $end name slack
-    set pin [sta::find_pin $name]
-    if {$pin eq "" || [$pin is_top_level_port]} {
-      utl::report "eco: hold [format %.1f $slack] ps at port $name left"
+    set pin [rxb_mend_pin $name]
+    if {$pin eq ""} {
+      utl::report "eco: hold [format %.1f $slack] ps at $name left, no pin to mend"
       continue
     }
-    # The shift session takes the smaller of its own setup slack and the
-    # functional one that the list gives for the pin's net
+    # The budget is the smaller of the session's setup slack at the pin
+    # and, in the shift session, the functional slack that the list gives
+    # for the pin's net, less what the cells take.
     set setup [get_property $pin slack_max]
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    if {[info exists ::func_critical] && $net ne "NULL" && [dict exists $::func_critical [$net getName]]} {
-      set functional [dict get $::func_critical [$net getName]]
-      if {$setup eq "" || $functional < $setup} {
-        set setup $functional
+    if {![string is double -strict $setup]} { set setup 1e6 }
+    set budget $setup
+    if {[info exists ::func_slack]} {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      set functional $::func_slack_limit
+      if {$net ne "NULL" && [dict exists $::func_slack [$net getName]]} {
+        set functional [dict get $::func_slack [$net getName]]
       }
+      set budget [expr {min($budget, $functional)}]
     }
-    if {$setup ne "" && $setup < 60 - $slack} {
-      utl::report "eco: hold [format %.1f $slack] ps at [get_full_name $pin] left, setup slack [format %.1f $setup] ps"
-      continue
+    set slack [get_property $pin slack_min]
+    if {![string is double -strict $slack]} { set slack $target }
+    set cells 0
+    while {$slack < $target && $cells < 4} {
+      # The smallest cell for a small miss, the others by size while the
+      # budget keeps 20 ps
+      set choice ""
+      foreach {cell cost} $::rxb_mend_cost {
+        if {$budget - $cost < 20} break
+        set choice $cell
+        if {$cost > 2 * ($target - $slack)} break
+      }
+      if {$choice eq ""} break
+      set before $setup
+      insert_buffer -load_pins $pin -buffer_cell $choice \
+        -buffer_name rxb_hold_mend_$added -net_name rxb_hold_mend_$added
+      incr added
+      incr cells
+      set setup [get_property $pin slack_max]
+      if {![string is double -strict $setup]} { set setup 1e6 }
+      set cost [expr {max(0.0, $before - $setup)}]
+      if {$before < 1e5 && $cost > [dict get $::rxb_mend_cost $choice]} {
+        dict set ::rxb_mend_cost $choice $cost
+      }
+      set budget [expr {$budget - ($before < 1e5 ? $cost : [dict get $::rxb_mend_cost $choice])}]
+      set slack [get_property $pin slack_min]
+      if {![string is double -strict $slack]} { set slack $target }
     }
-    set cell [expr {$slack < -10 ? "HB2xp67_ASAP7_75t_R" : "HB1xp67_ASAP7_75t_R"}]
-    insert_buffer -load_pins $pin -buffer_cell $cell \
-      -buffer_name rxb_hold_mend_$mended -net_name rxb_hold_mend_$mended
-    incr mended
+    if {$cells > 0} { incr mended }
+    if {$slack < 0} {
+      utl::report [format "eco: hold %.1f ps at %s left after %d cells, budget %.1f ps" \
+        $slack [get_full_name $pin] $cells $budget]
+    }
   }
   set_dont_use $delay_cells
-  utl::report "eco: $mended hold endpoints mended with a delay cell"
+  utl::report "eco: $mended hold endpoints mended with $added delay cells"
 }
 
 # ----------------------------------------------------------------------
@@ -421,7 +482,8 @@ if {$eco_mode eq "func"} {
   # so the nets that the functional session listed are kept out of the
   # repair.
   set guarded {}
-  dict for {name slack} $func_critical {
+  dict for {name slack} $func_slack {
+    if {$slack >= $shift_setup_guard} continue
     set net [$block findNet $name]
     if {$net eq "NULL"} {
       utl::error FLW 968 "eco shift: listed net $name not in the database"
@@ -436,8 +498,8 @@ if {$eco_mode eq "func"} {
   set_dont_use $delay_cells
 
   # Every guarded net still ends on the pins it had, or the guard failed.
-  # The endpoints left are mended below, one delay cell each where the
-  # functional slack of the pin's net allows it.
+  # The endpoints left are mended below, within the functional slack of
+  # each pin's net.
   set moved 0
   foreach net $guarded {
     $net setDoNotTouch 0
@@ -451,9 +513,11 @@ if {$eco_mode eq "func"} {
     utl::error FLW 967 "eco shift: $moved nets guarded for functional setup were changed"
   }
 }
-rxb_mend_hold 40
+# The shift session mends to 5 ps: on backend_11 apb_prdata[17] lost
+# 5 ps of shift hold between the session and sign-off.
+rxb_mend_hold {*}[dict get {func {40 0.0} shift {400 5.0}} $eco_mode]
 if {$eco_mode eq "func"} {
-  rxb_write_critical_nets $critical_file $shift_setup_guard
+  rxb_write_func_slack $slack_file $func_slack_limit
 }
 
 # Cells that kept their master and place are locked, so that only new
