@@ -214,6 +214,7 @@ module rxb #(
   logic [CHANNELS-1:0][PREFETCH_DEPTH-1:0]  buffer_pf_valid       [PIPES];
   cell_t [CHANNELS-1:0][PREFETCH_DEPTH-1:0] buffer_pf_cell        [PIPES];
   logic [CHANNELS-1:0]                      buffer_landing        [PIPES];
+  logic [2:0][2:0]                          arrival_order         [PIPES];
   cell_t                                    buffer_landing_cell   [PIPES];
   logic [CHANNELS-1:0][9:0]                 buffer_occupancy      [PIPES];
   logic [CHANNELS-1:0]                      pop                   [PIPES];
@@ -271,6 +272,7 @@ module rxb #(
     .pf_landing            (buffer_landing[0]),
     .pf_landing_cell       (buffer_landing_cell[0]),
     .pop                   (pop[0]),
+    .arrival_order         (arrival_order[0]),
     .occupancy             (buffer_occupancy[0])
   );
 
@@ -323,6 +325,7 @@ module rxb #(
     .pf_landing            (buffer_landing[1]),
     .pf_landing_cell       (buffer_landing_cell[1]),
     .pop                   (pop[1]),
+    .arrival_order         (arrival_order[1]),
     .occupancy             (buffer_occupancy[1])
   );
 
@@ -375,6 +378,7 @@ module rxb #(
     .pf_landing            (buffer_landing[2]),
     .pf_landing_cell       (buffer_landing_cell[2]),
     .pop                   (pop[2]),
+    .arrival_order         (arrival_order[2]),
     .occupancy             (buffer_occupancy[2])
   );
 
@@ -427,6 +431,7 @@ module rxb #(
     .pf_landing            (buffer_landing[3]),
     .pf_landing_cell       (buffer_landing_cell[3]),
     .pop                   (pop[3]),
+    .arrival_order         (arrival_order[3]),
     .occupancy             (buffer_occupancy[3])
   );
 
@@ -467,20 +472,21 @@ module rxb #(
   rxb_allocator #(
     .PREFETCH_DEPTH (PREFETCH_DEPTH)
   ) u_allocator (
-    .clk          (pipe_clk),
-    .rst          (pipe_rst),
-    .rst_next     (pipe_rst_next),
-    .output_live  (output_live),
-    .credit_ready (credit_ready),
-    .pf_valid     (pf_valid),
-    .pf_cell      (pf_cell),
-    .landing_cell (buffer_landing_cell),
-    .landing      (buffer_landing),
-    .pop          (pop),
-    .move_valid   (move_valid),
-    .move_close   (move_close),
-    .move_source  (move_source),
-    .move_channel (move_channel)
+    .clk           (pipe_clk),
+    .rst           (pipe_rst),
+    .rst_next      (pipe_rst_next),
+    .output_live   (output_live),
+    .credit_ready  (credit_ready),
+    .pf_valid      (pf_valid),
+    .pf_cell       (pf_cell),
+    .landing_cell  (buffer_landing_cell),
+    .landing       (buffer_landing),
+    .arrival_order (arrival_order),
+    .pop           (pop),
+    .move_valid    (move_valid),
+    .move_close    (move_close),
+    .move_source   (move_source),
+    .move_channel  (move_channel)
   );
 
   // ====================================================================

@@ -23,6 +23,8 @@ module rxb_allocator
   input  cell_t                     landing_cell [PIPES],
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [CHANNELS-1:0]       landing      [PIPES],
+  // Order of each pair of channel heads, one bit for each pop outcome
+  input  logic [2:0][2:0]           arrival_order [PIPES],
   output logic [CHANNELS-1:0]       pop          [PIPES],
 
   // Move of each output, executed in the following cycle
@@ -199,31 +201,115 @@ module rxb_allocator
   // Moves
   // ====================================================================
 
-  // Every move is ranked once, the same way at its input and at its output:
-  // channel 2 first, then a move on the channel that its output favours,
-  // then channel 1 before channel 0. A move goes when no candidate of a
-  // higher rank shares its input or its output, so both sides decide in
-  // parallel and the highest candidate always goes.
+  // Every move is ranked once, the same way at its input and at its output,
+  // so both sides decide in parallel. A move goes when no candidate of a
+  // higher rank shares its input or its output.
+  //
+  // The moves of one input to one output form a group, ranked at its
+  // highest channel, and go in arrival order within it. Between groups,
+  // channel 2 ranks first, then the channel that the output favours, then
+  // channel 1 before channel 0. No two groups at one input or one output
+  // share a rank, so the ranks form one order over all moves and the
+  // highest candidate always goes.
+  logic [CHANNELS-1:0]    older          [PIPES][CHANNELS];
+  logic [CHANNELS-1:0][CHANNELS-1:0] input_over  [PIPES];
+  logic [CHANNELS-1:0][CHANNELS-1:0] output_over [PIPES];
   logic [CHANNELS-1:0]    input_block    [PIPES];
   logic [CHANNELS-1:0]    output_block   [PIPES];
   logic [CHANNELS-1:0]    take           [PIPES];
   logic [CHANNELS-1:0]    moved          [PIPES];
   logic [PIPES-1:0]       move_from      [PIPES];
 
-  always_comb begin
-    for (int p = 0; p < PIPES; p++) begin
-      logic first_over_zero;
+  // Rank of channel a over channel b, from the channels grouped with each
+  // other and their arrival order
+  function automatic logic [CHANNELS-1:0][CHANNELS-1:0] move_over(input logic [CHANNELS-1:0][CHANNELS-1:0] paired,
+                                                                  input logic [CHANNELS-1:0][CHANNELS-1:0] first,
+                                                                  input logic                              zero_first);
+    move_over = '0;
+    for (int c = 0; c < 2; c++) begin
+      move_over[2][c] = !paired[2][c] || first[2][c];
+      move_over[c][2] = paired[2][c] && first[c][2];
+    end
+    move_over[0][1] = paired[0][1] ? first[0][1] : (paired[0][2] || (!paired[1][2] && zero_first));
+    move_over[1][0] = paired[0][1] ? first[1][0] : (!paired[0][2] && (paired[1][2] || !zero_first));
+  endfunction
 
-      first_over_zero   = lane_favoured[p][1] || !lane_favoured[p][0];
-      input_block[p][2] = 1'b0;
-      input_block[p][1] = follow[p][2] || (follow[p][0] && !first_over_zero);
-      input_block[p][0] = follow[p][2] || (follow[p][1] && first_over_zero);
+  // Channels with a candidate of a higher rank
+  function automatic logic [CHANNELS-1:0] outranked(input logic [CHANNELS-1:0]               candidate,
+                                                    input logic [CHANNELS-1:0][CHANNELS-1:0] over);
+    outranked = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int b = 0; b < CHANNELS; b++) begin
+        if (b != c && candidate[b] && over[b][c]) begin
+          outranked[c] = 1'b1;
+        end
+      end
+    end
+  endfunction
+
+  always_comb begin
+    // Arrival order of the heads after the next edge
+    for (int p = 0; p < PIPES; p++) begin
+      for (int pair = 0; pair < 3; pair++) begin
+        logic [1:0] low;
+        logic [1:0] high;
+        logic       low_first;
+
+        low  = (pair == 2) ? 2'd1 : 2'd0;
+        high = (pair == 0) ? 2'd1 : 2'd2;
+        if (pop_reg[p][low]) begin
+          low_first = arrival_order[p][pair][1];
+        end else if (pop_reg[p][high]) begin
+          low_first = arrival_order[p][pair][2];
+        end else begin
+          low_first = arrival_order[p][pair][0];
+        end
+        older[p][low][high] = low_first;
+        older[p][high][low] = !low_first;
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        older[p][c][c] = 1'b0;
+      end
+    end
+
+    for (int p = 0; p < PIPES; p++) begin
+      logic [CHANNELS-1:0][CHANNELS-1:0] paired;
+
+      for (int a = 0; a < CHANNELS; a++) begin
+        for (int b = 0; b < CHANNELS; b++) begin
+          paired[a][b] = 1'b0;
+          for (int q = 0; q < PIPES; q++) begin
+            if (engaged[q][a][p] && engaged[q][b][p]) begin
+              paired[a][b] = 1'b1;
+            end
+          end
+        end
+      end
+      input_over[p] = move_over(paired, {older[p][2], older[p][1], older[p][0]}, lane_favoured[p][0] && !lane_favoured[p][1]);
     end
 
     for (int q = 0; q < PIPES; q++) begin
-      output_block[q][2] = 1'b0;
-      output_block[q][1] = wanted[q][2] || (wanted[q][0] && !prefer_second[q]);
-      output_block[q][0] = wanted[q][2] || (wanted[q][1] && prefer_second[q]);
+      logic [CHANNELS-1:0][CHANNELS-1:0] paired;
+      logic [CHANNELS-1:0][CHANNELS-1:0] first;
+
+      for (int a = 0; a < CHANNELS; a++) begin
+        for (int b = 0; b < CHANNELS; b++) begin
+          paired[a][b] = 1'b0;
+          first[a][b]  = 1'b0;
+          for (int p = 0; p < PIPES; p++) begin
+            if (engaged[q][a][p] && engaged[q][b][p]) begin
+              paired[a][b] = 1'b1;
+              first[a][b]  = older[p][a][b];
+            end
+          end
+        end
+      end
+      output_over[q] = move_over(paired, first, !prefer_second[q]);
+    end
+
+    for (int k = 0; k < PIPES; k++) begin
+      input_block[k]  = outranked(follow[k], input_over[k]);
+      output_block[k] = outranked(wanted[k], output_over[k]);
     end
 
     for (int p = 0; p < PIPES; p++) begin

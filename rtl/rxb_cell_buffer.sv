@@ -33,6 +33,7 @@ module rxb_cell_buffer
   output logic [CHANNELS-1:0]                         pf_landing,
   output cell_t                                       pf_landing_cell,
   input  logic [CHANNELS-1:0]                         pop,
+  output logic [2:0][2:0]                             arrival_order,
   output logic [CHANNELS-1:0][SLOT_BITS:0]            occupancy
 );
 
@@ -898,6 +899,118 @@ module rxb_cell_buffer
   end
 
   assign pf_valid = prefetch_valid;
+
+  // ====================================================================
+  // Arrival order
+  // ====================================================================
+
+  // The window lists the channels of the pipe's oldest cells, oldest
+  // first, with NO_CELL above the last. A cell is listed only while every
+  // older cell of its channel is, so the first entry of a channel is its
+  // head. A cell that finds the window full stays out, and so does every
+  // later cell of its channel until its occupancy equals its entries
+  // again. A channel with no entry counts as oldest.
+  localparam int         ORDER_ENTRIES = 8;
+  localparam logic [1:0] NO_CELL       = 2'd3;
+
+  typedef logic [ORDER_ENTRIES-1:0][1:0] window_t;
+
+  window_t             window;
+  window_t             window_kept;
+  window_t             window_next;
+  logic [CHANNELS-1:0] outside;
+
+  // Window without the first entry of a channel
+  function automatic window_t drop_first(input window_t list, input logic [1:0] channel);
+    logic found;
+    found = 1'b0;
+    for (int k = 0; k < ORDER_ENTRIES; k++) begin
+      found = found || (list[k] == channel);
+      if (found) begin
+        drop_first[k] = (k == ORDER_ENTRIES - 1) ? NO_CELL : list[k+1];
+      end else begin
+        drop_first[k] = list[k];
+      end
+    end
+  endfunction
+
+  // Head of channel low before head of channel high. A channel without an
+  // entry counts as oldest, and of two such the higher goes first.
+  function automatic logic ahead(input window_t list, input logic [1:0] low, input logic [1:0] high);
+    logic low_seen;
+    logic high_seen;
+    logic low_first;
+    low_seen  = 1'b0;
+    high_seen = 1'b0;
+    low_first = 1'b0;
+    for (int k = 0; k < ORDER_ENTRIES; k++) begin
+      low_first = low_first || ((list[k] == low) && !high_seen);
+      low_seen  = low_seen || (list[k] == low);
+      high_seen = high_seen || (list[k] == high);
+    end
+    ahead = high_seen && (low_first || !low_seen);
+  endfunction
+
+  // Channels with cells outside the window
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      logic [3:0] listed;
+      listed = '0;
+      for (int k = 0; k < ORDER_ENTRIES; k++) begin
+        listed = listed + 4'(window[k] == 2'(c));
+      end
+      outside[c] = occupancy[c] != (SLOT_BITS+1)'(listed);
+    end
+  end
+
+  // Pop, then arrival
+  always_comb begin
+    logic [1:0] arriving;
+    logic [1:0] leaving;
+
+    arriving = NO_CELL;
+    leaving  = NO_CELL;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (intake_valid[c] && !outside[c]) begin
+        arriving = 2'(c);
+      end
+      if (pop_slot[c]) begin
+        leaving = 2'(c);
+      end
+    end
+
+    window_kept = drop_first(window, leaving);
+    window_next = window_kept;
+    for (int k = 0; k < ORDER_ENTRIES; k++) begin
+      if ((window_kept[k] == NO_CELL) && ((k == 0) || (window_kept[k-1] != NO_CELL))) begin
+        window_next[k] = arriving;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      window <= {ORDER_ENTRIES{NO_CELL}};
+    end else begin
+      window <= window_next;
+    end
+  end
+
+  // Order of each pair of heads for the pops of the next cycle, registered
+  // so that the allocator's pop only picks one. Pair 0 is channels 0 and 1,
+  // pair 1 channels 0 and 2 and pair 2 channels 1 and 2. Bit 0 holds with
+  // no pop of either channel, bit 1 after a pop of the lower one and bit 2
+  // after a pop of the higher one. A set bit puts the lower channel first.
+  for (genvar pair = 0; pair < 3; pair++) begin : g_order
+    localparam logic [1:0] LOW  = (pair == 2) ? 2'd1 : 2'd0;
+    localparam logic [1:0] HIGH = (pair == 0) ? 2'd1 : 2'd2;
+
+    always_ff @(posedge clk) begin
+      arrival_order[pair][0] <= ahead(window_next, LOW, HIGH);
+      arrival_order[pair][1] <= ahead(drop_first(window_next, LOW), LOW, HIGH);
+      arrival_order[pair][2] <= ahead(drop_first(window_next, HIGH), LOW, HIGH);
+    end
+  end
 
   // Landing sideband for the allocator's view of the next cycle
   assign pf_landing = land_select;
