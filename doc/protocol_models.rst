@@ -66,7 +66,9 @@ The rules of the block are modelled as they stand in the implementation plan
 - A descriptor is taken at the end cell and freed when the end cell leaves.
 - A packet is granted per output and channel, only at its start cell and only
   with at least one credit in that channel at the delivery port.
-- Cells then move one at a time. Channel 2 goes first on every output.
+- Cells then move one at a time. On every output channel 2 goes first over
+  the cells of other inputs. The cells of one input to one output go in any
+  order, which includes their order of arrival.
 - An ingress pipe returns a delivery credit for each cell it drains.
 - A core domain reset clears the domain's egress pipe, intake, cell buffer,
   delivery port and ingress pipe together. A packet from the reset source that
@@ -207,8 +209,8 @@ empty build folder took 7 min 9 s together, compilation included.
 ===========================  ==================================  ===========  ============  ======
 Variant                      Change from the source              States       Rules fired   Time
 ===========================  ==================================  ===========  ============  ======
-``message``                  none                                3,038,099    12,161,476    57 s
-``message_reset``            one reset, 3 packets, credit 2      314,541      1,196,436     6 s
+``message``                  none                                3,038,099    12,294,592    52 s
+``message_reset``            one reset, 3 packets, credit 2      314,541      1,203,564     5 s
 ``cell_buffer_depth2``       prefetch depth 2                    4,092,034    39,507,846    118 s
 ``cell_buffer_depth3``       none                                4,182,402    41,137,542    125 s
 ===========================  ==================================  ===========  ============  ======

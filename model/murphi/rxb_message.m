@@ -237,9 +237,17 @@ begin
   return head_has_cell(i, c);
 end;
 
+-- Cells of one input to one output go in arrival order, which the model
+-- leaves free, so channel 2 goes first only over other inputs
 function escape_first(q : pipe_t; c : channel_t) : boolean;
 begin
-  return c = ESCAPE | !can_move(q, ESCAPE);
+  if c = ESCAPE | !can_move(q, ESCAPE) then
+    return true;
+  end;
+  if lock[q][c].cut | lock[q][ESCAPE].cut then
+    return false;
+  end;
+  return lock[q][c].owner = lock[q][ESCAPE].owner;
 end;
 
 -- Cell arrives at an ingress pipe
