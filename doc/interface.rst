@@ -209,12 +209,15 @@ channel names the port, and only while the port holds at least one credit of
 that channel.
 
 Once granted, the packet's cells move one at a time. In each cycle a port
-takes one cell from its open packets that have a cell and a credit, channel 2
-first, and otherwise alternating between channels 0 and 1. An intake port
-sends at most one cell per cycle. A packet that runs out of credits stalls
-without holding anything else, so channel 2 never waits on channels 0 and 1.
-Under contention a delivery port or an intake port may stay idle for a cycle
-in which another choice of cells would have let it send.
+takes one cell from its open packets that have a cell and a credit, and an
+intake port sends at most one cell per cycle. The cells ready to go from one
+intake port to one delivery port go oldest first. Otherwise channel 2 goes
+first, and channels 0 and 1 alternate. Under backlog the age order covers
+only the oldest cells held for each intake port, so a later cell may then go
+first. A packet that runs out of credits stalls without holding anything
+else, so channel 2 never waits on a stalled packet of channel 0 or 1. Under
+contention a delivery port or an intake port may stay idle for a cycle in
+which another choice of cells would have let it send.
 
 The order rules that a user can rely on are:
 
@@ -223,8 +226,10 @@ The order rules that a user can rely on are:
 * The packets of one channel from one intake port to one delivery port leave
   in the order in which they arrived.
 * Cells of different channels may interleave on a delivery port.
-* The order between packets of different intake ports, and between channels,
-  is free apart from the priority of channel 2.
+* Without contention, the cells of different channels from one intake port
+  to one delivery port leave in the order in which they arrived.
+* The order between packets of different intake ports, and otherwise between
+  channels, is free apart from the priority of channel 2.
 
 7 Latency and throughput
 ========================
@@ -434,10 +439,11 @@ address in one cycle, with their outcomes.
 Case                                            Outcome
 =============================================== ===============================
 Two delivery ports could take a cell from one   The intake port sends one cell.
-intake port in one cycle                        Channel 2 goes first; otherwise
-                                                the order is free. The other
-                                                port sends nothing from that
-                                                intake port in that cycle.
+intake port in one cycle                        Channel 2 goes first, after any
+                                                older cell for its own port;
+                                                otherwise the order is free. The
+                                                other port sends nothing from
+                                                that intake port in that cycle.
 A grant and a reset of the source's domain in   The grant is dropped with no
 one cycle                                       cell sent and no closing cell.
 A grant and a reset of the delivery port's      The grant is lost; the packet

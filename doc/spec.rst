@@ -295,11 +295,38 @@ channel head is a start cell for that output, and only while the output
 holds a credit of that channel.
 
 Cells then move one at a time. In each cycle an output takes one cell from
-its open packets that have a cell and a credit, channel 2 first and round
-robin between channels 0 and 1, and each input sends at most one cell. A
-packet that runs out of credits stalls without holding anything else, so
-channel 2 never waits on channels 0 and 1. The user-visible order rules are
-those of the interface datasheet, section 6.
+its open packets that have a cell and a credit, and each input sends at most
+one cell. Every candidate move is ranked once, and its input and its output
+rank it the same way, so that both decide in parallel. The moves from one
+input to one output form a group, which ranks at the rank of its highest
+channel, and within the group the cell that arrived first at the intake
+ranks first. Between groups, channel 2 ranks first, then the channel that
+the output favours (the favour alternates between channels 0 and 1), then
+channel 1 before channel 0. No two groups at one input or one output share
+a rank, so the ranks form one order over all moves and the highest
+candidate always goes. A cell of channel 0 or 1 therefore goes ahead of
+channel 2 only when it arrived earlier and moves in that cycle. A packet
+that runs out of credits stalls without holding anything else, so channel 2
+never waits on a stalled packet of channel 0 or 1. The user-visible order
+rules are those of the interface datasheet, section 6.
+
+Each cell buffer keeps the arrival order in a window of eight entries, which
+lists the channels of its oldest cells, oldest first. A cell is entered when
+it is accepted, and its entry is removed when the cell leaves the prefetch,
+with the entries behind it moving up. A cell is entered only while every
+older cell of its channel is listed, so the first entry of a channel is that
+of its head. A cell that finds the window full stays out, and so does every
+later cell of its channel until the channel's occupancy equals its number of
+entries again. A channel with cells but no entry counts as older than the
+others. Without contention a cell stays less than 8 cycles in the buffer and
+at most one arrives per cycle, so the window holds every cell and the order
+is exact. A probe in a scratch copy of the testbench found at most five
+cells held while latency was measured, at every depth. Under backlog the
+order can be wrong, which costs latency and nothing else. For each pair of
+channels the order of their heads is registered for three cases of the next
+cycle (no pop of either, a pop of the lower channel, a pop of the higher
+channel), and the allocator's pop register selects one. The window and these
+nine bits are 25 flip-flops per pipe.
 
 For packets of four cells or more the arbiter grants the next packet while
 the current end cell is still in the prefetch, so back-to-back packets leave
@@ -754,8 +781,10 @@ start cell and ends at one. The register file's busy and the hold of each
 core synchroniser (section 6.3) keep a core domain from starting on a
 copy that is not a register value.
 
-A further change is for throughput at every prefetch depth. The allocator
-counts the refill landing in its view of the prefetch (section 2.6).
+Two further changes are for throughput and latency at every prefetch
+depth. The allocator counts the refill landing in its view of the prefetch
+(section 2.6), and the moves from one input to one output follow the
+arrival order that the cell buffer keeps (section 4).
 
 The outline, set by 53% utilisation in run placement_4, is a die of
 413.424 x 108.000 um and a core of 409.104 x 103.680 um, with 72,509
