@@ -906,10 +906,10 @@ module rxb_cell_buffer
 
   // The window lists the channels of the pipe's oldest cells, oldest
   // first, with NO_CELL above the last. A cell is listed only while every
-  // older cell of its channel is, so the first entry of a channel is its
-  // head. A cell that finds the window full stays out, and so does every
-  // later cell of its channel until its occupancy equals its entries
-  // again. A channel with no entry counts as oldest.
+  // older cell of its channel is, so the entries of a channel follow its
+  // cells from the head. A cell that finds the window full stays out, and
+  // so does every later cell of its channel until the channel's cells
+  // outside have left. A cell without an entry counts as oldest.
   localparam int         ORDER_ENTRIES = 8;
   localparam logic [1:0] NO_CELL       = 2'd3;
 
@@ -918,6 +918,10 @@ module rxb_cell_buffer
   window_t             window;
   window_t             window_kept;
   window_t             window_next;
+
+  // Channels of the cell accepted and the cell popped in this cycle
+  logic [1:0]          arriving;
+  logic [1:0]          leaving;
   logic [CHANNELS-1:0] outside;
 
   // Window without the first entry of a channel
@@ -934,40 +938,49 @@ module rxb_cell_buffer
     end
   endfunction
 
-  // Head of channel low before head of channel high. A channel without an
-  // entry counts as oldest, and of two such the higher goes first.
-  function automatic logic ahead(input window_t list, input logic [1:0] low, input logic [1:0] high);
-    logic low_seen;
-    logic high_seen;
-    logic low_first;
-    low_seen  = 1'b0;
-    high_seen = 1'b0;
-    low_first = 1'b0;
+  // Window with a channel behind the last entry
+  function automatic window_t append(input window_t list, input logic [1:0] channel);
+    append = list;
     for (int k = 0; k < ORDER_ENTRIES; k++) begin
-      low_first = low_first || ((list[k] == low) && !high_seen);
-      low_seen  = low_seen || (list[k] == low);
-      high_seen = high_seen || (list[k] == high);
+      if ((list[k] == NO_CELL) && ((k == 0) || (list[k-1] != NO_CELL))) begin
+        append[k] = channel;
+      end
     end
-    ahead = high_seen && (low_first || !low_seen);
   endfunction
 
-  // Channels with cells outside the window
-  always_comb begin
-    for (int c = 0; c < CHANNELS; c++) begin
-      logic [3:0] listed;
-      listed = '0;
-      for (int k = 0; k < ORDER_ENTRIES; k++) begin
-        listed = listed + 4'(window[k] == 2'(c));
+  // Cell low_rank of channel low arrived before cell high_rank of channel
+  // high, counting the head as 1 and with the cell arriving now behind the
+  // last entry. Of two cells without an entry, the one of the higher
+  // channel goes first.
+  function automatic logic earlier(input window_t list, input logic [1:0] arrival,
+                                   input logic [1:0] low, input logic [1:0] low_rank,
+                                   input logic [1:0] high, input logic [1:0] high_rank);
+    logic [1:0] low_seen;
+    logic [1:0] high_seen;
+    logic       low_first;
+    low_seen  = '0;
+    high_seen = '0;
+    low_first = 1'b0;
+    for (int k = 0; k < ORDER_ENTRIES; k++) begin
+      if ((list[k] == low) && (low_seen != 2'd3)) begin
+        low_seen  = low_seen + 1'b1;
+        low_first = low_first || ((low_seen == low_rank) && (high_seen < high_rank));
       end
-      outside[c] = occupancy[c] != (SLOT_BITS+1)'(listed);
+      if ((list[k] == high) && (high_seen != 2'd3)) begin
+        high_seen = high_seen + 1'b1;
+      end
     end
-  end
+    if ((arrival == high) && (high_seen == high_rank - 1'b1)) begin
+      earlier = 1'b1;
+    end else if ((arrival == low) && (low_seen == low_rank - 1'b1)) begin
+      earlier = 1'b0;
+    end else begin
+      earlier = (high_seen >= high_rank) && (low_first || (low_seen < low_rank));
+    end
+  endfunction
 
   // Pop, then arrival
   always_comb begin
-    logic [1:0] arriving;
-    logic [1:0] leaving;
-
     arriving = NO_CELL;
     leaving  = NO_CELL;
     for (int c = 0; c < CHANNELS; c++) begin
@@ -980,12 +993,7 @@ module rxb_cell_buffer
     end
 
     window_kept = drop_first(window, leaving);
-    window_next = window_kept;
-    for (int k = 0; k < ORDER_ENTRIES; k++) begin
-      if ((window_kept[k] == NO_CELL) && ((k == 0) || (window_kept[k-1] != NO_CELL))) begin
-        window_next[k] = arriving;
-      end
-    end
+    window_next = append(window_kept, arriving);
   end
 
   always_ff @(posedge clk) begin
@@ -996,19 +1004,67 @@ module rxb_cell_buffer
     end
   end
 
+  // Channels with cells outside the window, kept as flags so that the
+  // window's contents stay off the path to its own update. A popped cell
+  // is outside when its channel has no entry, and the flag falls when the
+  // last such cell leaves with none of the channel arriving.
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_outside
+    logic [ORDER_ENTRIES-1:0] entry;
+    logic                     last_leaves;
+
+    for (genvar k = 0; k < ORDER_ENTRIES; k++) begin : g_entry
+      assign entry[k] = window[k] == 2'(c);
+    end
+
+    assign last_leaves = pop_slot[c] && (entry == '0) && (occupancy[c] == (SLOT_BITS+1)'(1));
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        outside[c] <= 1'b0;
+      end else if (outside[c]) begin
+        outside[c] <= intake_valid[c] || !last_leaves;
+      end else begin
+        outside[c] <= intake_valid[c] && (window_kept[ORDER_ENTRIES-1] != NO_CELL);
+      end
+    end
+  end
+
   // Order of each pair of heads for the pops of the next cycle, registered
   // so that the allocator's pop only picks one. Pair 0 is channels 0 and 1,
   // pair 1 channels 0 and 2 and pair 2 channels 1 and 2. Bit 0 holds with
   // no pop of either channel, bit 1 after a pop of the lower one and bit 2
   // after a pop of the higher one. A set bit puts the lower channel first.
+  //
+  // The order is taken from the window before this cycle's pop and
+  // arrival, comparing cells further from the head for the channel that
+  // the pop leaves, so that the pop and the arrival only act at the end.
+  // A cell that arrives at a full window counts as listed here, which can
+  // misplace its channel for one cycle.
   for (genvar pair = 0; pair < 3; pair++) begin : g_order
     localparam logic [1:0] LOW  = (pair == 2) ? 2'd1 : 2'd0;
     localparam logic [1:0] HIGH = (pair == 0) ? 2'd1 : 2'd2;
 
+    // Cells compared, by rank from the head: 1 and 1, 2 and 1, 1 and 2,
+    // 3 and 1, 2 and 2, 1 and 3
+    localparam logic [1:0] LOW_RANK  [6] = '{2'd1, 2'd2, 2'd1, 2'd3, 2'd2, 2'd1};
+    localparam logic [1:0] HIGH_RANK [6] = '{2'd1, 2'd1, 2'd2, 2'd1, 2'd2, 2'd3};
+
+    logic [5:0] ranked;
+
+    always_comb begin
+      for (int k = 0; k < 6; k++) begin
+        ranked[k] = earlier(window, arriving, LOW, LOW_RANK[k], HIGH, HIGH_RANK[k]);
+      end
+    end
+
     always_ff @(posedge clk) begin
-      arrival_order[pair][0] <= ahead(window_next, LOW, HIGH);
-      arrival_order[pair][1] <= ahead(drop_first(window_next, LOW), LOW, HIGH);
-      arrival_order[pair][2] <= ahead(drop_first(window_next, HIGH), LOW, HIGH);
+      if (leaving == LOW) begin
+        arrival_order[pair] <= {ranked[4], ranked[3], ranked[1]};
+      end else if (leaving == HIGH) begin
+        arrival_order[pair] <= {ranked[5], ranked[4], ranked[2]};
+      end else begin
+        arrival_order[pair] <= ranked[2:0];
+      end
     end
   end
 
