@@ -316,17 +316,23 @@ it is accepted, and its entry is removed when the cell leaves the prefetch,
 with the entries behind it moving up. A cell is entered only while every
 older cell of its channel is listed, so the first entry of a channel is that
 of its head. A cell that finds the window full stays out, and so does every
-later cell of its channel until the channel's occupancy equals its number of
-entries again. A channel with cells but no entry counts as older than the
-others. Without contention a cell stays less than 8 cycles in the buffer and
-at most one arrives per cycle, so the window holds every cell and the order
-is exact. A probe in a scratch copy of the testbench found at most five
-cells held while latency was measured, at every depth. Under backlog the
-order can be wrong, which costs latency and nothing else. For each pair of
-channels the order of their heads is registered for three cases of the next
-cycle (no pop of either, a pop of the lower channel, a pop of the higher
-channel), and the allocator's pop register selects one. The window and these
-nine bits are 25 flip-flops per pipe.
+later cell of its channel until the channel's cells outside have left. A
+channel with cells but no entry counts as older than the others. Without
+contention a cell stays less than 8 cycles in the buffer and at most one
+arrives per cycle, so the window holds every cell and the order is exact. A
+probe in a scratch copy of the testbench found at most five cells held while
+latency was measured, at every depth. Under backlog the order can be wrong,
+which costs latency and nothing else.
+
+For each pair of channels the order of their heads is registered for three
+cases of the next cycle (no pop of either, a pop of the lower channel, a pop
+of the higher channel), and the allocator's pop register selects one. These
+bits are formed from the window as it stands before the cycle's pop and
+arrival, which act only in the last gates, so that the order path starts at
+the window's registers. A cell that arrives at a full window counts as
+listed there, which can misplace its channel for one cycle. A flag per
+channel marks cells outside the window. The window, the nine order bits and
+the three flags are 28 flip-flops per pipe.
 
 For packets of four cells or more the arbiter grants the next packet while
 the current end cell is still in the prefetch, so back-to-back packets leave
