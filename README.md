@@ -132,28 +132,30 @@ Closed at this commit:
   makes its source discard and a discard never drops a start cell, the
   register file's busy raised from its reset synchroniser and each core
   domain held in reset until it has copied the registers with busy low,
-  and the refill landing counted in the allocator's look-ahead.
+  the refill landing counted in the allocator's look-ahead, and the
+  cells from one intake port to one delivery port moved in arrival
+  order (an eight-entry window of channels per cell buffer, 112
+  flip-flops).
 - The top-level bench on the present RTL: `make bench-depths` runs 35
-  runs at prefetch depths 2, 3 and 4 (commit 670fbd8), and all pass but
-  `mixed_latency` at depths 3 and 4 (open, below): the workload at
-  544.00 Gb/s, one channel of one intake at 1,000 cells in 1,000 cycles,
-  a lone 1,024-cell packet within 6 cycles, back-to-back packets of 1 to
-  13 cells on mixed channels within 6 cycles, and the tests of a grant or
-  an end cell at a delivery port's reset, of a closing cell dropped by a
-  reset, of the configuration copy at power-up (12 power-up states each)
-  and of the occupancy probes after cuts and bypasses. Three deliberate
-  faults in `tests/faults` are caught. Coverage is 100% of lines and
-  branches at 0895ae3, where every run passed, and 29 of 30 mutants over
-  all modules and 19 of 20 in control logic were caught at 6e4fdd6; both
-  checks cannot run on the present RTL while a bench run fails, and stand
-  in `signoff/pending`. The survivor over all modules (top
-  prefetch entry, `load && valid_reg[k]` held at 0) is a dead term, since
-  a full prefetch is never loaded. A control survivor with `open_dest`
-  inverted in the cell buffer's outcome without a refill reads a state
-  that is not reachable after reset (a packet closing while the channel
-  has no current packet and nothing waiting ahead of it); that argument
-  was checked by a tagged simulation copy of all twelve runs, not by a
-  proof.
+  runs at prefetch depths 2, 3 and 4, and all pass (commit 1238e94): the
+  workload at 544.00 Gb/s, one channel of one intake at 1,000 cells in
+  1,000 cycles, a lone 1,024-cell packet within 6 cycles, back-to-back
+  packets of 1 to 13 cells on mixed channels within 6 cycles, 4-cell
+  packets on channels 0, 1 and 2 in turn from one intake to one port
+  within 4 cycles, and the tests of a grant or an end cell at a delivery
+  port's reset, of a closing cell dropped by a reset, of the
+  configuration copy at power-up (12 power-up states each) and of the
+  occupancy probes after cuts and bypasses. Three deliberate faults in
+  `tests/faults` are caught. In the local CI run at 1d20ab4, coverage read
+  100% of lines and branches, and 30 of 30 mutants over all modules (two
+  more proved equivalent, one set aside) and 18 of 20 in control logic
+  were caught. The control survivors are listed: `open_dest` inverted in
+  the cell buffer's outcome without a refill reads a state that is not
+  reachable after reset (a packet closing while the channel has no
+  current packet and nothing waiting ahead of it), an argument checked by
+  a tagged simulation copy of all twelve runs, not by a proof; and
+  `opens_new && !close_cut` held at 0 in the outcome's `gets_new` of
+  pipe 2, channel 2, which no test yet shows.
 - The fixed outline: die 413.424 x 108.000 um and core 409.104 x
   103.680 um are constants of the flow, and the floorplan check fails on
   any other outline.
@@ -188,10 +190,10 @@ Closed at this commit:
   34 for the project checks with sign-off beside them.
 - Insertion delay: `clk_n` 328.3 and `clk_s` 339.5 ps at SS, 263.0 and
   269.3 at TT, 230.8 and 236.2 at FF, by `make checks` on backend_10.
-- CI: 5 of 5 in 1,329 s (local run on a clean clone with an empty
-  `HOME`, commit f33ca72, its first minutes beside the last project
-  checks of backend_11), which misses the aim of 20 minutes: the
-  placement took 1,187 s of it. It took 1,069 s at 29fcf49.
+- CI: 5 of 5 in 1,666 s (local run on a clean clone with an empty
+  `HOME`, commit 1d20ab4, beside the 14-thread detailed route of run
+  backend_12), which misses the aim of 20 minutes. It took 1,329 s at
+  f33ca72 and 1,069 s at 29fcf49.
 - On backend_9's final database (commit 49c2c1f), sign-off's slack and
   electrical groups: setup, hold, recovery, pulse width and output
   timing in the functional and shift modes at SS, TT and FF, and slew,
@@ -211,15 +213,13 @@ under keys without a colon, the sign-off misses under their check names):
   left shift hold at -34.6 ps after the one-cell mend, so the guard alone
   does not close both modes; the hold delay must be sized against the
   functional slack of each net. Not yet changed.
-- Latency with channels mixed on one intake: 4-cell packets on channels
-  0, 1 and 2 in turn from one intake to one port wait up to 178 cycles at
-  depths 3 and 4 (6 at depth 2) against 8, because a delivery port takes
-  ready cells by channel and not in arrival order (`mixed_latency`,
-  pending). The arrival-order mend of commit a600e85 met 4 cycles at
-  every depth, but its 720 flip-flops put the floorplan's utilisation at
-  55.3% against 53% +- 2, and it was taken out in 670fbd8.
-- Layout of this commit's RTL (the refill look-ahead) and sign-off in both
-  modes at every corner on it.
+- Layout of this commit's RTL (the arrival order between one intake and
+  one delivery port) and sign-off in both modes at every corner on it.
+  Its placement in the local CI run at 1d20ab4 read -100.0 ps at SS
+  before placement repair and -4.5 ps after, at 54.3% utilisation at the
+  floorplan.
+- Control mutant 107 (`opens_new && !close_cut` held at 0 in the cell
+  buffer's outcome) survives the bench.
 - Release: needs one `make signoff` from an empty `build/` with
   `SIGNOFF PASS` and an empty `signoff/pending`, then `signoff run
   --release`. Not made.
@@ -234,11 +234,11 @@ and the run that gave it.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, packets of 4 cells or more | 544 Gb/s | 544.00 Gb/s | bench `test=workload` (signoff_1, and the present RTL under `signoff --only bench`) |
-| Throughput at `PREFETCH_DEPTH` 2 and 4 | 544 Gb/s | 544.00 and 544.00 Gb/s; one channel of one intake 1,000 cells in 1,000 cycles at depths 2, 3 and 4 | `make bench-depths` at 670fbd8 |
-| Cell latency, pin to pin, uncontended | 8 cycles | 6 cycles with back-to-back packets of 1 to 13 cells on mixed channels; 178 cycles (miss) with 4-cell packets on channels 0, 1 and 2 in turn at depths 3 and 4 | `make bench-depths` at 670fbd8, `test=latency` and `test=mixed_latency` |
+| Throughput at `PREFETCH_DEPTH` 2 and 4 | 544 Gb/s | 544.00 and 544.00 Gb/s; one channel of one intake 1,000 cells in 1,000 cycles at depths 2, 3 and 4 | `make bench-depths` at 1238e94 |
+| Cell latency, pin to pin, uncontended | 8 cycles | 6 cycles with back-to-back packets of 1 to 13 cells on mixed channels; 4 cycles with 4-cell packets on channels 0, 1 and 2 in turn from one intake to one port, at depths 2, 3 and 4 | `make bench-depths` at 1238e94, `test=latency` and `test=mixed_latency` |
 | Credit to cell latency | 5 cycles | 3 cycles | bench `test=latency` (signoff_1) |
-| Line and branch coverage | 90% | 100% and 100% | present RTL, `signoff --only coverage` |
-| Mutants caught, all modules and control | 26 of 30, 14 of 20 | 30 of 30 and 18 of 20; 29 of 30 (the survivor is an unreachable term) and 18 of 20 | present RTL, `signoff --only mutants` on backend_6's build at 8257516; in CI on e226635 |
+| Line and branch coverage | 90% | 100% and 100% | `signoff --only coverage` in the local CI run at 1d20ab4 |
+| Mutants caught, all modules and control | 26 of 30, 14 of 20 | 30 of 30 and 18 of 20 | `signoff --only mutants` in the local CI run at 1d20ab4 |
 | Gate-level bench, both netlists | every run | 24 of 24 | sign-off of backend_7 |
 | Setup at SS, functional mode | 0 ps | -53.6 ps (miss, final report) on backend_11; -113.3 ps on backend_10; +1.4 ps on backend_9, -0.4 ps on backend_7, -132.8 ps on signoff_1 | final report of backend_11; sign-off of backend_10; `signoff run --only slack` on backend_9; sign-off of backend_7; signoff_1 |
 | Placed setup at SS, before repair | about -47 ps | -10.9 ps (-2.8 ps after placement repair); -77.6 ps with the delivery pins beyond the inner pairs | backend_6; backend_5 |
@@ -260,7 +260,7 @@ and the run that gave it.
 | Scan chains | 16 within 10% | 16 chains of 847 to 917 flops (8.3%), 1 lockup latch, unchanged by the reorder | placement_4; clock_trials_2 t6 |
 | Scan shift through every chain | 16 chains | 16 of 16 pass, 128 bits each | `make scan-sim` on backend_7 |
 | Control outputs known after reset | none unknown | none unknown on the RTL and on the final netlist | `make check-xprop` on backend_7 |
-| Utilization at floorplan | 53% | 53.0% of the fixed core | backend_4 |
+| Utilization at floorplan | 53% | 54.3% of the fixed core (53.5% before the arrival order) | floorplan check in the local CI run at 1d20ab4; backend_11 |
 | Placed instances | about 48,000 | 80,800 (open) | backend_7 |
 | Outline | fixed at RTL freeze, die at most 44,650 um2 | die 413.424 x 108.000 um (44,649.8 um2), core 409.104 x 103.680 um | backend_4 |
 
@@ -295,8 +295,9 @@ lock,design,bench,coverage,mutants` beside the flow through global
 placement (`make place`), then the floorplan and scan check with its
 self-test and `signoff run --early` on the placed database, and ends with
 a line `N passed, N failed in S s`. A local run on a clean clone with
-an empty `HOME` (commit 29fcf49) passed 5 of 5 in 1,069 s, the function
-checks 204 s of it beside the flow's synthesis and placement. Placement is most of it; the aim is 20
+an empty `HOME` (commit 1d20ab4) passed 5 of 5 in 1,666 s, placement
+1,550 s of it and the function checks 437 s beside it, with a 14-thread
+detailed route running on the same cores. Placement is most of it; the aim is 20
 minutes.
 
 `make signoff` builds every stage from the committed files (synthesis,
