@@ -268,9 +268,10 @@ proc rxb_split_clock_leaves {limit} {
 
 # Worst delay at SS of a delay cell that drives one nearby pin, with its
 # wire and the slack it takes through the slew at that pin (ps). The
-# Liberty tables give 35 to 85 ps at 1.5 fF. Each prediction rises to
-# the largest cost measured in the session.
+# Liberty tables give 35 to 85 ps at 1.5 fF. Once a cell has been
+# measured in the session, the largest cost measured stands instead.
 set ::rxb_mend_cost {HB1xp67_ASAP7_75t_R 50 HB2xp67_ASAP7_75t_R 70 HB3xp67_ASAP7_75t_R 90 HB4xp67_ASAP7_75t_R 115}
+set ::rxb_mend_measured [dict create]
 
 # The pin to mend for an endpoint, or an empty string
 proc rxb_mend_pin {name} {
@@ -327,10 +328,13 @@ proc rxb_mend_hold {count target} {
     set cells 0
     while {$slack < $target && $cells < 4} {
       # The smallest cell for a small miss, the others by size while the
-      # budget keeps 20 ps
+      # budget keeps 10 ps
       set choice ""
       foreach {cell cost} $::rxb_mend_cost {
-        if {$budget - $cost < 20} break
+        if {[dict exists $::rxb_mend_measured $cell]} {
+          set cost [dict get $::rxb_mend_measured $cell]
+        }
+        if {$budget - $cost < 10} break
         set choice $cell
         if {$cost > 2 * ($target - $slack)} break
       }
@@ -342,11 +346,15 @@ proc rxb_mend_hold {count target} {
       incr cells
       set setup [get_property $pin slack_max]
       if {![string is double -strict $setup]} { set setup 1e6 }
-      set cost [expr {max(0.0, $before - $setup)}]
-      if {$before < 1e5 && $cost > [dict get $::rxb_mend_cost $choice]} {
-        dict set ::rxb_mend_cost $choice $cost
+      if {$before < 1e5} {
+        set cost [expr {max(0.0, $before - $setup)}]
+        if {![dict exists $::rxb_mend_measured $choice] || $cost > [dict get $::rxb_mend_measured $choice]} {
+          dict set ::rxb_mend_measured $choice $cost
+        }
+      } else {
+        set cost [dict get $::rxb_mend_cost $choice]
       }
-      set budget [expr {$budget - ($before < 1e5 ? $cost : [dict get $::rxb_mend_cost $choice])}]
+      set budget [expr {$budget - $cost}]
       set slack [get_property $pin slack_min]
       if {![string is double -strict $slack]} { set slack $target }
     }
