@@ -77,7 +77,7 @@
       "+test=contention",
       "+test=contention +seed=2",
       "+test=deadlock,max_length",
-      "+test=one_cell,order",
+      "+test=one_cell,order,interleave",
       "+test=apb",
       "+test=errors",
       "+test=reset_core",

@@ -224,6 +224,7 @@ module rxb_tb;
   localparam logic [1:0] CREDITED   = 2'd0;
   localparam logic [1:0] UNCREDITED = 2'd1;
   localparam logic [1:0] FREE       = 2'd2;
+  localparam logic [1:0] IDLE       = 2'd3;
 
   send_t  egress_queue   [4][4][$];
   send_t  captured       [4];
@@ -281,6 +282,12 @@ module rxb_tb;
   int     packet_cells  [int];
   longint packet_end    [int];
   longint start_driven  [int];
+
+  // Cells of every channel in arrival order, per intake and delivery port,
+  // kept while order_check is set
+  bit            order_check;
+  logic [127:0]  arrival_queue [4][4][$];
+  int            order_faults;
 
   // Egress credit lag: a credit becomes usable a random number of cycles
   // after it is received, at most lag_max of its channel
@@ -462,6 +469,32 @@ module rxb_tb;
     rotation_last[q][channel] = source;
   endfunction
 
+  function automatic string cell_name(logic [127:0] data);
+    return $sformatf("cell %0d of packet %0d (channel %0d)", data[83:72], data[111:88], data[119:116]);
+  endfunction
+
+  // Without contention the cells of one intake port to one delivery port
+  // leave in arrival order, whatever their channels
+  function automatic void check_order(int q, logic [127:0] data);
+    int p;
+    int index;
+    p     = data[123:120];
+    index = -1;
+    foreach (arrival_queue[p][q][k]) begin
+      if (arrival_queue[p][q][k] == data) begin
+        index = k;
+        break;
+      end
+    end
+    if (index < 0) return;
+    if (index > 0) begin
+      order_faults++;
+      fail($sformatf("out%0d sent %s from in%0d ahead of %0d older cells, the oldest %s",
+                     q, cell_name(data), p, index, cell_name(arrival_queue[p][q][0])));
+    end
+    arrival_queue[p][q].delete(index);
+  endfunction
+
   function automatic void check_output(int q);
     cell_t  item;
     string  fault;
@@ -532,6 +565,7 @@ module rxb_tb;
 
     if (item.data[127:124] == 4'hC && !item.error) begin
       int serial;
+      check_order(q, item.data);
       serial = item.data[111:88];
       packet_cells[serial] = packet_cells.exists(serial) ? packet_cells[serial] + 1 : 1;
       if (item.last) packet_end[serial] = cycle;
@@ -728,6 +762,9 @@ module rxb_tb;
     // Cells driven last cycle were received at the edge just past
     for (int p = 0; p < 4; p++) begin
       if (captured_valid[p]) ref_model.intake(p, captured[p].item, captured[p].kind == CREDITED, cycle);
+      if (captured_valid[p] && order_check && captured[p].item.data[127:124] == 4'hC) begin
+        arrival_queue[p][packet_dest[int'(captured[p].item.data[111:88])]].push_back(captured[p].item.data);
+      end
       captured_valid[p] = 0;
     end
 
@@ -2694,6 +2731,90 @@ module rxb_tb;
   endtask
 
   // ====================================================================
+  // Channels interleaved from one intake
+  // ====================================================================
+
+  // One planned entry a cycle from every pipe, each sent in its own cycle
+  task automatic send_plan(send_t plan [4][$]);
+    while (plan[0].size() > 0) begin
+      for (int p = 0; p < 4; p++) begin
+        send_t entry;
+        entry = plan[p].pop_front();
+        if (entry.kind == CREDITED) egress_queue[p][entry.item.pass].push_back(entry);
+      end
+      @(cycle_done);
+      for (int p = 0; p < 4; p++) begin
+        for (int c = 0; c < 3; c++) begin
+          if (egress_queue[p][c].size() > 0) begin
+            fail($sformatf("in%0d held a planned cell on channel %0d for want of a credit", p, c));
+            egress_queue[p][c] = {};
+          end
+        end
+      end
+    end
+  endtask
+
+  // A packet of channel high that waits for its grant fills the prefetch,
+  // so its end cell is refilled from the staging buffer. The next packet
+  // of that channel starts gap cycles later, around that refill, and is
+  // followed by a cell of an open packet of channel low. That cell goes
+  // past the banks and must still leave after the start cell.
+  task automatic interleave_round(int high, int low, int gap, int shift);
+    send_t plan [4][$];
+    send_t idle;
+    idle      = '0;
+    idle.kind = IDLE;
+    for (int p = 0; p < 4; p++) begin
+      send_t opened [$];
+      send_t first  [$];
+      send_t second [$];
+      int    port;
+      port = (p + shift) % 4;
+      queue_packet(p, port, low, 3);
+      opened = egress_queue[p][low];
+      egress_queue[p][low] = {};
+      queue_packet(p, port, high, 4);
+      first = egress_queue[p][high];
+      egress_queue[p][high] = {};
+      queue_packet(p, port, high, 4);
+      second = egress_queue[p][high];
+      egress_queue[p][high] = {};
+
+      plan[p].push_back(opened[0]);
+      repeat (6) plan[p].push_back(idle);
+      foreach (first[k]) plan[p].push_back(first[k]);
+      repeat (gap) plan[p].push_back(idle);
+      plan[p].push_back(second[0]);
+      plan[p].push_back(opened[1]);
+      for (int k = 1; k < 4; k++) plan[p].push_back(second[k]);
+      plan[p].push_back(opened[2]);
+    end
+    send_plan(plan);
+    settle("interleaved channels");
+  endtask
+
+  task automatic test_interleave();
+    int round;
+    start_traffic(12000);
+    order_check = 1;
+    round       = 0;
+
+    // Each round moves every pipe to another port, so that no output is
+    // still held on its source and each first packet waits for a grant
+    for (int high = 0; high < 3; high++) begin
+      for (int low = 0; low < 3; low++) begin
+        if (low == high) continue;
+        for (int gap = 0; gap < 4; gap++) begin
+          interleave_round(high, low, gap, round % 3 + 1);
+          round++;
+        end
+      end
+    end
+    $display("interleaved channels: %0d cells out of arrival order", order_faults);
+    check_counters();
+  endtask
+
+  // ====================================================================
   // Run
   // ====================================================================
 
@@ -2739,10 +2860,13 @@ module rxb_tb;
         egress_usable[p][c]   = {};
       end
       for (int s = 0; s < 4; s++) begin
-        egress_queue[p][s] = {};
-        credit_due[p][s]   = {};
+        egress_queue[p][s]  = {};
+        credit_due[p][s]    = {};
+        arrival_queue[p][s] = {};
       end
     end
+    order_check  = 0;
+    order_faults = 0;
   endfunction
 
   // Every domain back into reset between the tests of one run
@@ -2774,6 +2898,7 @@ module rxb_tb;
       "reset_config":  test_reset_config();
       "stream_rate":   test_stream_rate();
       "mixed_latency": test_mixed_latency();
+      "interleave":    test_interleave();
       default:         fail($sformatf("unknown test %s", name));
     endcase
   endtask
