@@ -136,26 +136,30 @@ Closed at this commit:
   cells from one intake port to one delivery port moved in arrival
   order (an eight-entry window of channels per cell buffer, 112
   flip-flops).
-- The top-level bench on the present RTL: `make bench-depths` runs 35
-  runs at prefetch depths 2, 3 and 4, and all pass (commit 1238e94): the
+- The top-level bench on the present RTL: `make bench-depths` runs 38
+  runs at prefetch depths 2, 3 and 4, and all pass (commit 9e1152f): the
   workload at 544.00 Gb/s, one channel of one intake at 1,000 cells in
   1,000 cycles, a lone 1,024-cell packet within 6 cycles, back-to-back
   packets of 1 to 13 cells on mixed channels within 6 cycles, 4-cell
   packets on channels 0, 1 and 2 in turn from one intake to one port
-  within 4 cycles, and the tests of a grant or an end cell at a delivery
+  within 4 cycles, cells of two channels from one intake to one port in
+  arrival order while a channel's next packet opens at the refill of its
+  end cell (`interleave`), and the tests of a grant or an end cell at a delivery
   port's reset, of a closing cell dropped by a reset, of the
   configuration copy at power-up (12 power-up states each) and of the
   occupancy probes after cuts and bypasses. Three deliberate faults in
   `tests/faults` are caught. In the local CI run at 1d20ab4, coverage read
-  100% of lines and branches, and 30 of 30 mutants over all modules (two
-  more proved equivalent, one set aside) and 18 of 20 in control logic
-  were caught. The control survivors are listed: `open_dest` inverted in
-  the cell buffer's outcome without a refill reads a state that is not
-  reachable after reset (a packet closing while the channel has no
-  current packet and nothing waiting ahead of it), an argument checked by
-  a tagged simulation copy of all twelve runs, not by a proof; and
-  `opens_new && !close_cut` held at 0 in the outcome's `gets_new` of
-  pipe 2, channel 2, which no test yet shows.
+  100% of lines and branches. `signoff run --only mutants` at 9e1152f
+  caught 30 of 30 mutants over all modules (two more proved equivalent,
+  one set aside) and 19 of 20 in control logic; `interleave` catches the
+  mutant that holds `opens_new && !close_cut` at 0 in the cell buffer's
+  outcome, which only delays a packet's refill by a cycle. The control
+  survivor, `open_dest` inverted in the cell buffer's outcome without a
+  refill, reads a state that no run reaches (a packet closing while the
+  channel has no current packet and nothing waiting ahead of it): a
+  tagged simulation copy of all twelve runs at depths 2, 3 and 4 never
+  met it, and a bounded proof on the cell buffer alone was not decided,
+  so its unreachability is argued and not proved.
 - The fixed outline: die 413.424 x 108.000 um and core 409.104 x
   103.680 um are constants of the flow, and the floorplan check fails on
   any other outline.
@@ -218,8 +222,9 @@ under keys without a colon, the sign-off misses under their check names):
   Its placement in the local CI run at 1d20ab4 read -100.0 ps at SS
   before placement repair and -4.5 ps after, at 54.3% utilisation at the
   floorplan.
-- Control mutant 107 (`opens_new && !close_cut` held at 0 in the cell
-  buffer's outcome) survives the bench.
+- Control mutant 95 (`open_dest` inverted in the cell buffer's outcome
+  without a refill) survives the bench; its state is argued unreachable,
+  not proved.
 - Release: needs one `make signoff` from an empty `build/` with
   `SIGNOFF PASS` and an empty `signoff/pending`, then `signoff run
   --release`. Not made.
@@ -238,7 +243,7 @@ and the run that gave it.
 | Cell latency, pin to pin, uncontended | 8 cycles | 6 cycles with back-to-back packets of 1 to 13 cells on mixed channels; 4 cycles with 4-cell packets on channels 0, 1 and 2 in turn from one intake to one port, at depths 2, 3 and 4 | `make bench-depths` at 1238e94, `test=latency` and `test=mixed_latency` |
 | Credit to cell latency | 5 cycles | 3 cycles | bench `test=latency` (signoff_1) |
 | Line and branch coverage | 90% | 100% and 100% | `signoff --only coverage` in the local CI run at 1d20ab4 |
-| Mutants caught, all modules and control | 26 of 30, 14 of 20 | 30 of 30 and 18 of 20 | `signoff --only mutants` in the local CI run at 1d20ab4 |
+| Mutants caught, all modules and control | 26 of 30, 14 of 20 | 30 of 30 and 19 of 20 | `signoff --only mutants` at 9e1152f |
 | Gate-level bench, both netlists | every run | 24 of 24 | sign-off of backend_7 |
 | Setup at SS, functional mode | 0 ps | -53.6 ps (miss, final report) on backend_11; -113.3 ps on backend_10; +1.4 ps on backend_9, -0.4 ps on backend_7, -132.8 ps on signoff_1 | final report of backend_11; sign-off of backend_10; `signoff run --only slack` on backend_9; sign-off of backend_7; signoff_1 |
 | Placed setup at SS, before repair | about -47 ps | -10.9 ps (-2.8 ps after placement repair); -77.6 ps with the delivery pins beyond the inner pairs | backend_6; backend_5 |
