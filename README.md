@@ -158,8 +158,8 @@ Closed at this commit:
   refill, reads a state that no run reaches (a packet closing while the
   channel has no current packet and nothing waiting ahead of it): a
   tagged simulation copy of all twelve runs at depths 2, 3 and 4 never
-  met it, and a bounded proof on the cell buffer alone was not decided,
-  so its unreachability is argued and not proved.
+  met it, and a proof attempt on the cell buffer alone ended without a
+  result, so its unreachability is argued and not proved.
 - The fixed outline: die 413.424 x 108.000 um and core 409.104 x
   103.680 um are constants of the flow, and the floorplan check fails on
   any other outline.
