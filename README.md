@@ -194,10 +194,10 @@ Closed at this commit:
   34 for the project checks with sign-off beside them.
 - Insertion delay: `clk_n` 328.3 and `clk_s` 339.5 ps at SS, 263.0 and
   269.3 at TT, 230.8 and 236.2 at FF, by `make checks` on backend_10.
-- CI: 5 of 5 in 1,666 s (local run on a clean clone with an empty
-  `HOME`, commit 1d20ab4, beside the 14-thread detailed route of run
-  backend_12), which misses the aim of 20 minutes. It took 1,329 s at
-  f33ca72 and 1,069 s at 29fcf49.
+- CI: 5 of 5 in 1,728 s (local run on a clean clone with an empty
+  `HOME`, commit a3bb85f, beside the 14-thread detailed route of run
+  backend_12's ECO), which misses the aim of 20 minutes. It took 1,666 s
+  at 1d20ab4, 1,329 s at f33ca72 and 1,069 s at 29fcf49.
 - On backend_9's final database (commit 49c2c1f), sign-off's slack and
   electrical groups: setup, hold, recovery, pulse width and output
   timing in the functional and shift modes at SS, TT and FF, and slew,
@@ -300,9 +300,9 @@ lock,design,bench,coverage,mutants` beside the flow through global
 placement (`make place`), then the floorplan and scan check with its
 self-test and `signoff run --early` on the placed database, and ends with
 a line `N passed, N failed in S s`. A local run on a clean clone with
-an empty `HOME` (commit 1d20ab4) passed 5 of 5 in 1,666 s, placement
-1,550 s of it and the function checks 437 s beside it, with a 14-thread
-detailed route running on the same cores. Placement is most of it; the aim is 20
+an empty `HOME` (commit a3bb85f) passed 5 of 5 in 1,728 s, the function
+checks 412 s of it beside placement, with a 14-thread detailed route
+running on the same cores. Placement is most of it; the aim is 20
 minutes.
 
 `make signoff` builds every stage from the committed files (synthesis,
