@@ -525,21 +525,16 @@ judged (backend_2).
 
 The block is not released and not signed off at this commit. The
 figures above come from the runs named with them. Run backend_9's final
-database gave SIGNOFF PASS on the RTL of its commit. Run backend_11, one
-``make signoff`` from an empty build folder at commit 65ccb1b, passed
-every project check and gave SIGNOFF OPEN with slack open. The RTL of
-this commit adds the refill look-ahead, which has not been through
-layout.
+database gave SIGNOFF PASS on the RTL of its commit. Run backend_12, one
+``make signoff`` from an empty build folder on the RTL with the refill
+look-ahead, did not pass sign-off. The RTL of this commit adds the
+arrival order, which has reached only a global route.
 
 =============================== ======================================================= ===============
 Item                            State                                                   Run
 =============================== ======================================================= ===============
-Functional setup                -41.7 ps at SS from ``in3_cell_pass[1:0]`` into         backend_11
-                                ``u_intake3``, behind two delay cells that the ECO's
-                                shift session put on the port nets
-Shift-mode output hold          -5.0 ps at FF on ``apb_prdata[17]``                     backend_11
-Latency, channels mixed         178 cycles at depths 3 and 4 against 8 with 4-cell      bench
-                                packets on channels in turn from one intake
-Views                           built from backend_11's final database (SIGNOFF         backend_11
-                                OPEN on slack); ``make check-views`` passed on them
+Functional setup                -1.5 ps at SS on five endpoints                         backend_12
+Slew                            12 pins over 320 ps at SS, worst 332.6 ps               backend_12
+Views                           built from backend_12's final database, which did       backend_12
+                                not pass sign-off
 =============================== ======================================================= ===============

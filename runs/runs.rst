@@ -97,6 +97,12 @@ backend_11  route        --        --        --         --        0     --      
 backend_11  eco          +5.2      --        -4.5       --        0     --             65ccb1b, guard 150 ps            107 min
 backend_11  final        -53.6     -0.17     +5.7       --        0     --             65ccb1b, shift cells on in3      --
 trial 5da46 global route -1.5      -0.002    +7.7       --        --    --             5da46a0, 4 threads, stopped      --
+backend_12  place repair -5.6      -0.01     not run    --        --    --             1610a7a, look-ahead, empty       15 min
+backend_12  global route -0.0      0         +10.0      0         --    --             1610a7a                          19 min
+backend_12  route        --        --        --         --        0     --             1610a7a                          100 min
+backend_12  eco          --        --        +0.6       --        0     --             ec1814d, budget mend, shift      119 min
+backend_12  final        -1.5      -0.005    +8.8       --        0     12,345.6       ec1814d, slew over on 12 pins    --
+trial 1d20a global route +0.1      0         +7.2       0         --    --             1d20ab4, arrival order, 4 cores  --
 =========== ============ ========= ========= ========== ========= ===== ============== ================================ ============
 
 2 Records
@@ -163,3 +169,7 @@ trial 5da46 global route -1.5      -0.002    +7.7       --        --    --      
   signoff`` from an empty build folder, the shift session's guard on
   functional setup and its probes, and a trial of the allocator's rate
   and latency mends to a global route.
+* backend_12.rst: the refill look-ahead through one ``make signoff``
+  from an empty build folder, the shift session's hold delay sized
+  against functional slack (setup -1.5 ps, shift hold met, slew over on
+  12 pins), and a trial of the arrival order to a global route.

@@ -23,22 +23,34 @@ ends of the outer pairs and the delivery pins beside the crossbar.
 ## Status
 
 The block is **not signed off at this commit**, and the RTL of this
-commit has not been through layout as a whole. One `SIGNOFF_RECORD=1
-make signoff` at commit 65ccb1b in a fresh clone with an empty `build/`
-(run backend_11) built every stage of the RTL with the three reset mends
-of the specification, section 11, and reached a final database with no
-routing violation. `signoff run` on it gave **SIGNOFF OPEN**: 27 checks
-passed, and slack is open on two items that stand in `signoff/pending`,
-functional setup -41.7 ps at SS and shift-mode output hold -5.0 ps at FF.
-The refill look-ahead of this commit has not been through layout; a
-trial at commit 5da46a0, with that look-ahead and the arrival order
-since taken out, reached a global route at -1.5 ps at SS (backend_11,
-section 5). The earlier `SIGNOFF PASS` (29 checks passed) on run backend_9's final
-database, built at commit 49c2c1f, still stands for that database and
-RTL, and `runs/signoff.csv` holds its figures; the picture above is that
-database. Release 1.0 has not been made. The runs below give the
-figures, and each figure names its run.
+commit has not been through a detailed route. Run backend_12 built the
+RTL of commit 1610a7a (the refill look-ahead and the reset mends, not
+the arrival order) from an empty `build/` in a fresh clone through the
+detailed route, and ran `SIGNOFF_RECORD=1 make signoff` in that clone at
+commit ec1814d, whose ECO sizes the shift session's hold delay against
+functional slack. The final database has no routing violation, and its
+sign-off did not pass: functional setup -1.5 ps at SS on five endpoints
+(-41.7 ps on backend_11), slew over 320 ps on 12 pins at SS, and the
+`mixed_latency` runs of that older RTL. Shift-mode hold passes in every
+corner, `apb_prdata[17]` included. The RTL of this commit adds the
+arrival order and reached a global route at +0.1 ps at SS in a trial
+(backend_12, section 5). The earlier `SIGNOFF PASS` (29 checks passed)
+on run backend_9's final database, built at commit 49c2c1f, still stands
+for that database and RTL, and `runs/signoff.csv` holds its figures; the
+picture above is that database. Release 1.0 has not been made. The runs
+below give the figures, and each figure names its run.
 
+- Run backend_12 (commits 1610a7a to ec1814d): the functional session
+  lists every net below 500 ps of functional setup slack, the shift
+  session's hold repair leaves nets below 260 ps alone, and the
+  endpoints left get delay cells one at a time to 5 ps of hold, within
+  the functional slack of the pin's net less the measured cost of each
+  cell; output ports are mended ahead of their buffer. The shift session
+  mended 24 endpoints with 27 cells and read shift hold +8.3, +9.1 and
+  +0.6 ps at SS, TT and FF after its route. The final report reads setup
+  -1.5 ps and hold +27.3, +15.9 and +8.8 ps, `clk_n` and `clk_s`
+  insertion 327.6 and 337.1 ps at SS, hold buffers 3.92%. Its record,
+  with the sign-off lines and the picture, is `runs/backend_12.rst`.
 - Run backend_11 (commits 93432f0 to 65ccb1b): the ECO's functional
   session lists every net below 150 ps of functional setup slack (19,227
   nets) and the shift session keeps its hold repair off them, then mends
@@ -208,15 +220,13 @@ Closed at this commit:
 Open at this commit (the project's own items stand in `signoff/pending`
 under keys without a colon, the sign-off misses under their check names):
 
-- Functional setup after the ECO: -41.7 ps at SS in sign-off of
-  backend_11 (-53.6 ps in the final report), from two delay cells on
-  `in3_cell_pass[1:0]` that the shift session's hold repair put on nets
-  above its 150 ps guard. Shift-mode output hold: -5.0 ps at FF on
-  `apb_prdata[17]`, an output that the endpoint mend leaves alone. A trial of a 250 ps guard on
-  backend_11's clock tree (placement parasitics) guarded 28,769 nets and
-  left shift hold at -34.6 ps after the one-cell mend, so the guard alone
-  does not close both modes; the hold delay must be sized against the
-  functional slack of each net. Not yet changed.
+- Functional setup after the ECO: -1.5 ps at SS in sign-off of
+  backend_12 (five endpoints, -5.4 ps in all, from
+  `u_intake1.buffer_start[1]` and pipe 0's write stage), against
+  -41.7 ps on backend_11.
+- Slew: 12 pins over 320 ps at SS and 18 at FF in sign-off of backend_12,
+  worst 332.6 ps at SS on the `A2` input of the AO221 that drives
+  `u_buffer1.g_bank[0].u_bank.write_data[97]`; not yet traced.
 - Layout of this commit's RTL (the arrival order between one intake and
   one delivery port) and sign-off in both modes at every corner on it.
   Its placement in the local CI run at 1d20ab4 read -100.0 ps at SS
@@ -245,7 +255,7 @@ and the run that gave it.
 | Line and branch coverage | 90% | 100% and 100% | `signoff --only coverage` in the local CI run at 1d20ab4 |
 | Mutants caught, all modules and control | 26 of 30, 14 of 20 | 30 of 30 and 19 of 20 | `signoff --only mutants` at 9e1152f |
 | Gate-level bench, both netlists | every run | 24 of 24 | sign-off of backend_7 |
-| Setup at SS, functional mode | 0 ps | -53.6 ps (miss, final report) on backend_11; -113.3 ps on backend_10; +1.4 ps on backend_9, -0.4 ps on backend_7, -132.8 ps on signoff_1 | final report of backend_11; sign-off of backend_10; `signoff run --only slack` on backend_9; sign-off of backend_7; signoff_1 |
+| Setup at SS, functional mode | 0 ps | -1.5 ps (miss) on backend_12; -41.7 ps on backend_11; +1.4 ps on backend_9 | sign-off of backend_12 and backend_11; `signoff run --only slack` on backend_9 |
 | Placed setup at SS, before repair | about -47 ps | -10.9 ps (-2.8 ps after placement repair); -77.6 ps with the delivery pins beyond the inner pairs | backend_6; backend_5 |
 | Setup at SS, shift mode | 0 ps | +1,281.5 ps | `signoff run --only slack` on backend_9 |
 | Hold at SS, TT, FF, functional mode | 0 ps | +26.8, +16.8, +8.9 ps | `signoff run --only slack` on backend_9 |
@@ -255,7 +265,7 @@ and the run that gave it.
 | Median sink latencies matched | 25 ps | 8.5, 5.1, 3.6 ps at SS, TT, FF | `make checks` on backend_7 |
 | Hold-repair buffers | 9% of cell area | 3.40% at SS, TT and FF | `make checks` on backend_7 |
 | SLVT share | 32% of cells | 10.33% | `make checks` on backend_7 |
-| Slew | 320 ps | 0 pins over, worst 288 ps at SS; 5 `scan_mode` leaf-buffer inputs up to 834 ps on backend_7 | `signoff run --only electrical` on backend_9; sign-off of backend_7 |
+| Slew | 320 ps | 12 pins over at SS, worst 332.6 ps (miss) on backend_12; 0 pins over, worst 288 ps at SS on backend_9 | sign-off of backend_12; `signoff run --only electrical` on backend_9 |
 | Clock slew at register pins | 60 ps | 45.2 ps | sign-off of backend_7 |
 | Detailed route | no violation | 0 after 7 passes in 77 min; ECO reroute 0 | backend_7 |
 | LVS | clean | pass | sign-off of backend_7 |
