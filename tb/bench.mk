@@ -11,7 +11,7 @@
 BENCH_DEPTHS  ?= 2 4
 BENCH_MINIMUM ?= 544
 BENCH_SECONDS ?= 40
-BENCH_TESTS   ?= latency errors reset_grant reset_closing reset_config stream_rate mixed_latency interleave
+BENCH_TESTS   ?= latency errors reset_grant reset_closing reset_config stream_rate mixed_latency interleave held_port
 BENCH_ALL     ?= 2 3 4
 # Power-up states for reset_config, each a Verilator seed with random
 # initial values and its own clk_apb phase

@@ -2815,6 +2815,148 @@ module rxb_tb;
   endtask
 
   // ====================================================================
+  // Cells held for another delivery port
+  // ====================================================================
+
+  // Wait until no cell from pipe p to port q is queued or inside the block
+  task automatic wait_stream_out(int p, int q, int limit, string what);
+    int waited;
+    waited = 0;
+    while (egress_queue[p][1].size() + egress_queue[p][2].size() > 0 ||
+           ref_model.stream[p][q][1].size() + ref_model.stream[p][q][2].size() > 0) begin
+      @(cycle_done);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: cells from in%0d to out%0d did not leave within %0d cycles%s",
+                       what, p, q, limit, ref_model.leftovers()));
+        return;
+      end
+    end
+  endtask
+
+  // Pipe p keeps 24 cells of channels 1 and 2 queued for port q, either
+  // 4-cell packets on the two channels in turn or a random channel per
+  // packet, and the latency of those cells alone is recorded
+  task automatic held_stream(int p, int q, bit in_turn, int max_length, int duration,
+                             output int worst, output int over, output string worst_cell);
+    int channel;
+    int queued;
+    channel = 1;
+    ref_model.latency_worst = 0;
+    ref_model.latency_over  = 0;
+    ref_model.latency_cell  = "none";
+    ref_model.latency_on    = 1;
+    for (int k = 0; k < duration; k++) begin
+      queued = egress_queue[p][1].size() + egress_queue[p][2].size();
+      while (queued < 24) begin
+        if (!in_turn) channel = pick(1, 2);
+        queue_packet(p, q, channel, pick(4, max_length));
+        queued += packet_length[packet_serial];
+        if (in_turn) channel = 3 - channel;
+      end
+      @(cycle_done);
+    end
+    wait_stream_out(p, q, 2000, "held stream");
+    ref_model.latency_on = 0;
+    worst      = ref_model.latency_worst;
+    over       = ref_model.latency_over;
+    worst_cell = ref_model.latency_cell;
+  endtask
+
+  // Pipe p leaves 24 channel-0 cells in its buffer for port r, whose
+  // ingress pipe keeps its channel-0 credits, and then streams to port q,
+  // which no other intake sends to after pipe o has left two packets there.
+  // The stream goes packet by packet in order, or with the cells of the
+  // two channels taken in turn.
+  task automatic held_round(int round, bit in_order, inout int worst, inout int over,
+                            inout int streams_over);
+    int     p;
+    int     q;
+    int     r;
+    int     o;
+    int     waited;
+    longint start_cells;
+    int     stream_worst [2];
+    int     stream_over  [2];
+    string  stream_cell  [2];
+
+    p = pick(0, 3);
+    q = pick(0, 3);
+    do r = pick(0, 3); while (r == q);
+    do o = pick(0, 3); while (o == p);
+
+    // Channel-0 packet left in pipe p
+    stall_port(r, 3'b001);
+    start_cells = channel_cells[r][0];
+    queue_packet(p, r, 0, 40);
+    waited = 0;
+    while (egress_queue[p][0].size() > 0 && waited < 500) begin
+      @(cycle_done);
+      waited++;
+    end
+    wait_cycles(20);
+    if (channel_cells[r][0] - start_cells != 16 || ref_model.waiting_cells() != 24) begin
+      fail($sformatf("round %0d: out%0d sent %0d cells of the 40 from in%0d and %0d wait, expected 16 and 24",
+                     round, r, channel_cells[r][0] - start_cells, p, ref_model.waiting_cells()));
+    end
+
+    // Last grants of port q to pipe o
+    queue_packet(o, q, 1, 4);
+    queue_packet(o, q, 2, 4);
+    wait_stream_out(o, q, 200, $sformatf("round %0d", round));
+    wait_cycles(100);
+
+    // Streams to port q beside the held cells
+    egress_in_order[p] = in_order;
+    held_stream(p, q, 1, 4, 1500, stream_worst[0], stream_over[0], stream_cell[0]);
+    held_stream(p, q, 0, 33, 4000, stream_worst[1], stream_over[1], stream_cell[1]);
+    egress_in_order[p] = 0;
+    for (int k = 0; k < 2; k++) begin
+      string shape;
+      string sending;
+      shape   = k == 0 ? "4-cell packets on channels 1 and 2 in turn" :
+                "4- to 33-cell packets on a random channel of 1 and 2";
+      sending = in_order ? "packets in order" : "cells of the channels in turn";
+      $display("round %0d, in%0d to out%0d beside 24 cells held for out%0d (out%0d last from in%0d), %s, %s: worst %0d cycles, %0d cells over 8, worst %s",
+               round, p, q, r, q, o, shape, sending, stream_worst[k], stream_over[k], stream_cell[k]);
+      if (stream_worst[k] > worst) worst = stream_worst[k];
+      over += stream_over[k];
+      if (stream_worst[k] > 8) streams_over++;
+    end
+
+    // Held cells leave
+    stall_port(r, 0);
+    settle($sformatf("held cells of round %0d", round));
+  endtask
+
+  task automatic test_held_port();
+    int worst;
+    int over;
+    int streams_over;
+    start_traffic(32000);
+    order_check  = 1;
+    worst        = 0;
+    over         = 0;
+    streams_over = 0;
+
+    // Order faults are capped at 8 printed lines, so that the run reaches
+    // its latency verdict and still prints it within the first 12 errors
+    quota = 8;
+    for (int round = 0; round < 4; round++) held_round(round, round % 2 == 0, worst, over, streams_over);
+    end_quota("held_port");
+
+    $display("streams beside held cells: %0d cells out of arrival order", order_faults);
+    $display("FIGURE held_port_cycles %0d", worst);
+    $display("FIGURE held_port_over %0d", over);
+    $display("FIGURE held_port_order_faults %0d", order_faults);
+    if (worst > 8) begin
+      fail($sformatf("%0d of 8 streams beside held cells had cells above 8 cycles, worst %0d cycles, %0d cells over",
+                     streams_over, worst, over));
+    end
+    check_counters();
+  endtask
+
+  // ====================================================================
   // Run
   // ====================================================================
 
@@ -2899,6 +3041,7 @@ module rxb_tb;
       "stream_rate":   test_stream_rate();
       "mixed_latency": test_mixed_latency();
       "interleave":    test_interleave();
+      "held_port":     test_held_port();
       default:         fail($sformatf("unknown test %s", name));
     endcase
   endtask
