@@ -904,25 +904,30 @@ module rxb_cell_buffer
   // Arrival order
   // ====================================================================
 
-  // The window lists the channels of the pipe's oldest cells, oldest
-  // first, with NO_CELL above the last. A cell is listed only while every
-  // older cell of its channel is, so the entries of a channel follow its
-  // cells from the head. A cell that finds the window full stays out, and
-  // so does every later cell of its channel until the channel's cells
-  // outside have left. A cell without an entry counts as oldest.
+  // The window lists the channels of the pipe's newest cells, oldest
+  // first, with NO_CELL above the last. A cell is entered when it is
+  // accepted. An arrival at a full window pushes the first entry out, and
+  // that cell counts as old for its channel from then on. Old cells are
+  // older than every listed cell, and a channel's old cells are its
+  // oldest, so a pop takes an old cell while the channel has one and its
+  // first entry otherwise. Cells held for other ports or on stalled
+  // channels therefore leave the window instead of filling it.
   localparam int         ORDER_ENTRIES = 8;
   localparam logic [1:0] NO_CELL       = 2'd3;
 
   typedef logic [ORDER_ENTRIES-1:0][1:0] window_t;
 
-  window_t             window;
-  window_t             window_kept;
-  window_t             window_next;
+  window_t                          window;
+  window_t                          window_kept;
+  window_t                          window_next;
+  logic [CHANNELS-1:0][SLOT_BITS:0] old_cells;
+  logic [CHANNELS-1:0][1:0]         old_rank;
 
   // Channels of the cell accepted and the cell popped in this cycle
   logic [1:0]          arriving;
   logic [1:0]          leaving;
-  logic [CHANNELS-1:0] outside;
+  logic                leaving_old;
+  logic                evict;
 
   // Window without the first entry of a channel
   function automatic window_t drop_first(input window_t list, input logic [1:0] channel);
@@ -938,20 +943,27 @@ module rxb_cell_buffer
     end
   endfunction
 
-  // Window with a channel behind the last entry
+  // Window with a channel behind the last entry, the first entry pushed
+  // out when full
   function automatic window_t append(input window_t list, input logic [1:0] channel);
     append = list;
-    for (int k = 0; k < ORDER_ENTRIES; k++) begin
-      if ((list[k] == NO_CELL) && ((k == 0) || (list[k-1] != NO_CELL))) begin
-        append[k] = channel;
+    if (list[ORDER_ENTRIES-1] != NO_CELL) begin
+      for (int k = 0; k < ORDER_ENTRIES - 1; k++) begin
+        append[k] = list[k+1];
+      end
+      append[ORDER_ENTRIES-1] = channel;
+    end else begin
+      for (int k = 0; k < ORDER_ENTRIES; k++) begin
+        if ((list[k] == NO_CELL) && ((k == 0) || (list[k-1] != NO_CELL))) begin
+          append[k] = channel;
+        end
       end
     end
   endfunction
 
-  // Cell low_rank of channel low arrived before cell high_rank of channel
-  // high, counting the head as 1 and with the cell arriving now behind the
-  // last entry. Of two cells without an entry, the one of the higher
-  // channel goes first.
+  // Entry low_rank of channel low was made before entry high_rank of
+  // channel high, counting from the first entry of each as 1 and with the
+  // cell arriving now behind the last entry
   function automatic logic earlier(input window_t list, input logic [1:0] arrival,
                                    input logic [1:0] low, input logic [1:0] low_rank,
                                    input logic [1:0] high, input logic [1:0] high_rank);
@@ -979,21 +991,55 @@ module rxb_cell_buffer
     end
   endfunction
 
+  // Window ranks compared for each pair: 1 and 1, 2 and 1, 1 and 2,
+  // 3 and 1, 2 and 2, 1 and 3
+  localparam logic [1:0] LOW_RANK  [6] = '{2'd1, 2'd2, 2'd1, 2'd3, 2'd2, 2'd1};
+  localparam logic [1:0] HIGH_RANK [6] = '{2'd1, 2'd1, 2'd2, 2'd1, 2'd2, 2'd3};
+
+  // Cell low_rank of the lower channel goes before cell high_rank of the
+  // higher one, given the window ranks compared and each channel's old
+  // cells
+  function automatic logic ahead(input logic [5:0] ranked, input logic [1:0] low_old,
+                                 input logic [1:0] high_old, input logic [2:0] low_rank,
+                                 input logic [2:0] high_rank);
+    logic [2:0] low_window;
+    logic [2:0] high_window;
+    low_window  = low_rank - {1'b0, low_old};
+    high_window = high_rank - {1'b0, high_old};
+    if (low_rank <= {1'b0, low_old}) begin
+      ahead = (high_rank > {1'b0, high_old});
+    end else if (high_rank <= {1'b0, high_old}) begin
+      ahead = 1'b0;
+    end else begin
+      ahead = 1'b0;
+      for (int k = 0; k < 6; k++) begin
+        if ((low_window == {1'b0, LOW_RANK[k]}) && (high_window == {1'b0, HIGH_RANK[k]})) begin
+          ahead = ranked[k];
+        end
+      end
+    end
+  endfunction
+
   // Pop, then arrival
   always_comb begin
     arriving = NO_CELL;
     leaving  = NO_CELL;
     for (int c = 0; c < CHANNELS; c++) begin
-      if (intake_valid[c] && !outside[c]) begin
+      if (intake_valid[c]) begin
         arriving = 2'(c);
       end
       if (pop_slot[c]) begin
         leaving = 2'(c);
       end
     end
+    leaving_old = 1'b0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      leaving_old = leaving_old || (pop_slot[c] && (old_rank[c] != 2'd0));
+    end
 
-    window_kept = drop_first(window, leaving);
-    window_next = append(window_kept, arriving);
+    window_kept = leaving_old ? window : drop_first(window, leaving);
+    window_next = (arriving == NO_CELL) ? window_kept : append(window_kept, arriving);
+    evict       = (arriving != NO_CELL) && (window_kept[ORDER_ENTRIES-1] != NO_CELL);
   end
 
   always_ff @(posedge clk) begin
@@ -1004,27 +1050,22 @@ module rxb_cell_buffer
     end
   end
 
-  // Channels with cells outside the window, kept as flags so that the
-  // window's contents stay off the path to its own update. A popped cell
-  // is outside when its channel has no entry, and the flag falls when the
-  // last such cell leaves with none of the channel arriving.
-  for (genvar c = 0; c < CHANNELS; c++) begin : g_outside
-    logic [ORDER_ENTRIES-1:0] entry;
-    logic                     last_leaves;
+  // Old cells of each channel, and their count up to 3 for the order
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_old
+    logic gained;
+    logic lost;
 
-    for (genvar k = 0; k < ORDER_ENTRIES; k++) begin : g_entry
-      assign entry[k] = window[k] == 2'(c);
-    end
-
-    assign last_leaves = pop_slot[c] && (entry == '0) && (occupancy[c] == (SLOT_BITS+1)'(1));
+    assign gained      = evict && (window_kept[0] == 2'(c));
+    assign lost        = pop_slot[c] && (old_rank[c] != 2'd0);
+    assign old_rank[c] = (old_cells[c][SLOT_BITS:2] != '0) ? 2'd3 : old_cells[c][1:0];
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        outside[c] <= 1'b0;
-      end else if (outside[c]) begin
-        outside[c] <= intake_valid[c] || !last_leaves;
-      end else begin
-        outside[c] <= intake_valid[c] && (window_kept[ORDER_ENTRIES-1] != NO_CELL);
+        old_cells[c] <= '0;
+      end else if (gained && !lost) begin
+        old_cells[c] <= old_cells[c] + 1'b1;
+      end else if (lost && !gained) begin
+        old_cells[c] <= old_cells[c] - 1'b1;
       end
     end
   end
@@ -1038,32 +1079,40 @@ module rxb_cell_buffer
   // The order is taken from the window before this cycle's pop and
   // arrival, comparing cells further from the head for the channel that
   // the pop leaves, so that the pop and the arrival only act at the end.
-  // A cell that arrives at a full window counts as listed here, which can
-  // misplace its channel for one cycle.
+  // A cell's rank in the window is its rank in the channel less the
+  // channel's old cells. An old cell goes before a listed one, and of two
+  // old cells the higher channel's goes first.
   for (genvar pair = 0; pair < 3; pair++) begin : g_order
     localparam logic [1:0] LOW  = (pair == 2) ? 2'd1 : 2'd0;
     localparam logic [1:0] HIGH = (pair == 0) ? 2'd1 : 2'd2;
 
-    // Cells compared, by rank from the head: 1 and 1, 2 and 1, 1 and 2,
-    // 3 and 1, 2 and 2, 1 and 3
-    localparam logic [1:0] LOW_RANK  [6] = '{2'd1, 2'd2, 2'd1, 2'd3, 2'd2, 2'd1};
-    localparam logic [1:0] HIGH_RANK [6] = '{2'd1, 2'd1, 2'd2, 2'd1, 2'd2, 2'd3};
-
     logic [5:0] ranked;
+    logic [2:0] after_none;
+    logic [2:0] after_low;
+    logic [2:0] after_high;
 
     always_comb begin
       for (int k = 0; k < 6; k++) begin
         ranked[k] = earlier(window, arriving, LOW, LOW_RANK[k], HIGH, HIGH_RANK[k]);
       end
+      for (int k = 0; k < 3; k++) begin
+        after_none[k] = ahead(ranked, old_rank[LOW], old_rank[HIGH], 3'(LOW_RANK[k]), 3'(HIGH_RANK[k]));
+      end
+      after_low  = {ahead(ranked, old_rank[LOW], old_rank[HIGH], 3'd2, 3'd2),
+                    ahead(ranked, old_rank[LOW], old_rank[HIGH], 3'd3, 3'd1),
+                    ahead(ranked, old_rank[LOW], old_rank[HIGH], 3'd2, 3'd1)};
+      after_high = {ahead(ranked, old_rank[LOW], old_rank[HIGH], 3'd1, 3'd3),
+                    ahead(ranked, old_rank[LOW], old_rank[HIGH], 3'd2, 3'd2),
+                    ahead(ranked, old_rank[LOW], old_rank[HIGH], 3'd1, 3'd2)};
     end
 
     always_ff @(posedge clk) begin
       if (leaving == LOW) begin
-        arrival_order[pair] <= {ranked[4], ranked[3], ranked[1]};
+        arrival_order[pair] <= after_low;
       end else if (leaving == HIGH) begin
-        arrival_order[pair] <= {ranked[5], ranked[4], ranked[2]};
+        arrival_order[pair] <= after_high;
       end else begin
-        arrival_order[pair] <= ranked[2:0];
+        arrival_order[pair] <= after_none;
       end
     end
   end
