@@ -311,28 +311,28 @@ never waits on a stalled packet of channel 0 or 1. The user-visible order
 rules are those of the interface datasheet, section 6.
 
 Each cell buffer keeps the arrival order in a window of eight entries, which
-lists the channels of its oldest cells, oldest first. A cell is entered when
+lists the channels of its newest cells, oldest first. A cell is entered when
 it is accepted, and its entry is removed when the cell leaves the prefetch,
-with the entries behind it moving up. A cell is entered only while every
-older cell of its channel is listed, so the first entry of a channel is that
-of its head. A cell that finds the window full stays out, and so does every
-later cell of its channel until the channel's cells outside have left. A
-channel with cells but no entry counts as older than the others. Without
-contention a cell stays less than 8 cycles in the buffer and at most one
-arrives per cycle, so the window holds every cell and the order is exact. A
-probe in a scratch copy of the testbench found at most five cells held while
-latency was measured, at every depth. Under backlog the order can be wrong,
-which costs latency and nothing else.
+with the entries behind it moving up. An arrival at a full window pushes the
+first entry out, and that cell counts as old from then on, in a count per
+channel. Every old cell arrived before every listed one, and the old cells
+of a channel are its oldest, so a pop takes an old cell while its channel
+has one, and a cell's rank in the window is its rank from the head less its
+channel's old cells. An old cell ranks before a listed one, and of two old
+cells the higher channel goes first. A cell becomes old only when eight
+later cells of its pipe are held at once, which takes eight cycles at one
+arrival a cycle. Cells held for another output or on a channel without
+credits therefore leave the window to the cells that move, and below the
+latency bound of section 5 every compared cell is listed and the order is
+exact.
 
 For each pair of channels the order of their heads is registered for three
 cases of the next cycle (no pop of either, a pop of the lower channel, a pop
 of the higher channel), and the allocator's pop register selects one. These
 bits are formed from the window as it stands before the cycle's pop and
 arrival, which act only in the last gates, so that the order path starts at
-the window's registers. A cell that arrives at a full window counts as
-listed there, which can misplace its channel for one cycle. A flag per
-channel marks cells outside the window. The window, the nine order bits and
-the three flags are 28 flip-flops per pipe.
+the window's registers. The window, the three counts of old cells and the
+nine order bits are 55 flip-flops per pipe.
 
 For packets of four cells or more the arbiter grants the next packet while
 the current end cell is still in the prefetch, so back-to-back packets leave
