@@ -83,8 +83,7 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_config,reset_grant,reset_closing",
-      "+test=stream_rate,mixed_latency",
-      "+test=held_port"
+      "+test=stream_rate,mixed_latency,held_port"
     ]
   },
   "spec": "doc/spec.rst",
