@@ -43,11 +43,10 @@ if {$eco_mode eq "func"} {
   read_db $::env(RESULTS_DIR)/$input
   source $::env(PLATFORM_DIR)/setRC.tcl
   # The nets that the functional edits changed have no wires, so
-  # extraction leaves them out. They keep the estimate from their
-  # global-route guides, which the SPEF read below does not replace: on
-  # 48 nets whose wires were taken off the routed database of backend_9,
-  # the estimate stood after the SPEF was read, and every other net took
-  # the SPEF's figures.
+  # extraction leaves them out. On backend_9 their global-route estimate
+  # stood after the SPEF was read, but on backend_12 the SPEF read took
+  # it off: net22445 had 29.6 fF of estimated wire before and none after.
+  # The slew repair ahead of the route therefore estimates again.
   if {![grt::have_routes]} {
     utl::error FLW 963 "eco shift: $input has no global-route guides"
   }
@@ -526,6 +525,43 @@ if {$eco_mode eq "func"} {
 rxb_mend_hold {*}[dict get {func {40 0.0} shift {400 5.0}} $eco_mode]
 if {$eco_mode eq "func"} {
   rxb_write_func_slack $slack_file $func_slack_limit
+}
+
+# ----------------------------------------------------------------------
+# Slew of both sessions' edits: repair_design runs again ahead of the
+# route, on global-route estimates. Neither session times a new net with
+# a wire: the functional repair times its buffers' nets with none
+# (EST-0027), and the SPEF read above takes the estimate off every net
+# left without wires. On backend_12 the functional repair put a BUFx16f
+# ahead of 60 loads of a net at 294 ps (SS), and the new 165 um net read
+# 332.6 ps at SS and 344.5 ps at FF in sign-off against an estimate of
+# 253.8 ps. On that run's final database, 99% of the nets with an
+# extracted load slew over 200 ps read at most 1.43 times their estimate
+# (1.51 at worst), so the margin is 30% (224 ps). The guarded nets are
+# repaired as well, because sign-off holds every net to the slew limit.
+# ----------------------------------------------------------------------
+if {$eco_mode eq "shift"} {
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+
+  # Delay cells and their nets are held: at this margin the repair
+  # swapped eight HB4xp67 hold cells for BUFx2 on backend_12's shift
+  # database, which took their hold delay away.
+  set delay_cells {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::env(HOLD_DELAY_CELLS)} continue
+    lappend delay_cells $inst [[$inst findITerm Y] getNet]
+  }
+  foreach {inst net} $delay_cells {
+    $inst setDoNotTouch 1
+    if {$net ne "NULL"} { $net setDoNotTouch 1 }
+  }
+  repair_design -slew_margin 30 -cap_margin 10 -verbose
+  foreach {inst net} $delay_cells {
+    $inst setDoNotTouch 0
+    if {$net ne "NULL"} { $net setDoNotTouch 0 }
+  }
 }
 
 # Cells that kept their master and place are locked, so that only new
