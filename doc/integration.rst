@@ -524,17 +524,21 @@ judged (backend_2).
 =============
 
 The block is not released and not signed off at this commit. The
-figures above come from the runs named with them. Run backend_9's final
-database gave SIGNOFF PASS on the RTL of its commit. Run backend_12, one
-``make signoff`` from an empty build folder on the RTL with the refill
-look-ahead, did not pass sign-off. The RTL of this commit adds the
-arrival order, which has reached only a global route.
+figures above come from the runs named with them. Run backend_13, one
+``make signoff`` from an empty build folder on the RTL of this commit,
+did not pass sign-off. Run backend_9's final database gave SIGNOFF PASS
+on the older RTL of its commit.
+
+The open items are listed in the following table.
 
 =============================== ======================================================= ===============
 Item                            State                                                   Run
 =============================== ======================================================= ===============
-Functional setup                -1.5 ps at SS on five endpoints                         backend_12
-Slew                            12 pins over 320 ps at SS, worst 332.6 ps               backend_12
-Views                           built from backend_12's final database, which did       backend_12
+Functional setup                -12.7 ps at SS on 12 endpoints in pipe 0                backend_13
+Functional hold                 -12.3 ps at FF on 20 endpoints in pipe 0                backend_13
+Shift-mode hold                 -9.9 ps at TT and -30.7 ps at FF on ``in0_cell_data``   backend_13
+                                paths; -2.1 ps at FF on ``apb_prdata[14]``
+``clk_n`` tree                  insertion 395.3 ps and skew 108.9 ps at SS              backend_13
+Views                           built from backend_13's final database, which did       backend_13
                                 not pass sign-off
 =============================== ======================================================= ===============

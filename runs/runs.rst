@@ -102,6 +102,12 @@ backend_12  global route -0.0      0         +10.0      0         --    --      
 backend_12  route        --        --        --         --        0     --             1610a7a                          100 min
 backend_12  eco          --        --        +0.6       --        0     --             ec1814d, budget mend, shift      119 min
 backend_12  final        -1.5      -0.005    +8.8       --        0     12,345.6       ec1814d, slew over on 12 pins    --
+backend_13  place repair -3.5      -0.03     not run    --        --    --             506bf26, newest-cell order       15 min
+backend_13  cts, repair  -1.8      -0.003    -0.1       --        --    --             506bf26, clk_n 355.1 ps          14 min
+backend_13  global route -9.8      -0.01     -4.0       0         --    --             506bf26, clk_n 417.9 ps          27 min
+backend_13  route        --        --        --         --        0     --             506bf26, 8 passes                103 min
+backend_13  eco          --        --        -36.5      --        0     --             9172058, slew repair, shift      123 min
+backend_13  final        -12.7     -0.049    -12.3      --        0     12,943.1       9172058, clk_n 395.3 ps          --
 trial 1d20a global route +0.1      0         +7.2       0         --    --             1d20ab4, arrival order, 4 cores  --
 =========== ============ ========= ========= ========== ========= ===== ============== ================================ ============
 
@@ -173,3 +179,7 @@ trial 1d20a global route +0.1      0         +7.2       0         --    --      
   from an empty build folder, the shift session's hold delay sized
   against functional slack (setup -1.5 ps, shift hold met, slew over on
   12 pins), and a trial of the arrival order to a global route.
+* backend_13.rst: the arrival order of the newest cells through one
+  ``make signoff`` from an empty build folder, the ECO's slew repair
+  ahead of its route, and the clock tree of ``clk_n`` that the new
+  placement made late (insertion 395.3 ps, skew 108.9 ps).
