@@ -210,11 +210,10 @@ that channel.
 
 Once granted, the packet's cells move one at a time. In each cycle a port
 takes one cell from its open packets that have a cell and a credit, and an
-intake port sends at most one cell per cycle. The cells ready to go from one
-intake port to one delivery port go oldest first. Otherwise channel 2 goes
-first, and channels 0 and 1 alternate. A packet that runs out of credits
-stalls without holding anything else, so channel 2 never waits on a stalled
-packet of channel 0 or 1. Under contention a delivery port or an intake port
+intake port sends at most one cell per cycle. Where the order rules below
+leave the choice free, channel 2 goes first, and channels 0 and 1 alternate.
+A packet that runs out of credits stalls without holding anything else, so
+channel 2 never waits on a stalled packet of channel 0 or 1. Under contention a delivery port or an intake port
 may stay idle for a cycle in which another choice of cells would have let it
 send.
 
@@ -225,12 +224,13 @@ The order rules that a user can rely on are:
 * The packets of one channel from one intake port to one delivery port leave
   in the order in which they arrived.
 * Cells of different channels may interleave on a delivery port.
-* Cells of different channels from one intake port to one delivery port that
-  both hold a credit leave in the order in which they arrived, whatever the
-  intake port holds for other ports or channels. The one exception is a pair
-  of cells that have each waited while eight later cells of their intake
-  port were held at once, of which the higher channel goes first. A cell
-  that meets the latency bound of section 7 never waits that long.
+* Without contention, cells of different channels from one intake port to
+  one delivery port whose channels both have a credit at the delivery port
+  leave in the order in which they arrived, whatever the intake port holds
+  for other ports or channels. The one exception is a pair of cells that
+  have each waited while eight later cells of their intake port were held
+  at once, of which the higher channel goes first. A cell that meets the
+  latency bound of section 7 never waits that long.
 * The order between packets of different intake ports, and otherwise between
   channels, is free apart from the priority of channel 2.
 

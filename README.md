@@ -48,11 +48,12 @@ Closed at this commit:
 - Protocol models in Murphi: `make model` passes four runs and
   `make model-selftest` shows each model failing on a broken rule.
 - The whole RTL at full size, with `PREFETCH_DEPTH` 3, frozen at 9da6bed
-  and changed since as the specification, section 11, lists. Cells from
-  one intake port to one delivery port move in arrival order, kept by a
-  window of the pipe's eight newest cells and a count of older cells per
-  channel (55 flip-flops per pipe), so that cells held for another port
-  or on a stalled channel leave the order of the others exact.
+  and changed since as the specification, section 11, lists. Without
+  contention, cells from one intake port to one delivery port move in
+  arrival order (interface datasheet, section 6), kept by a window of the
+  pipe's eight newest cells and a count of older cells per channel (55
+  flip-flops per pipe), so that cells held for another port or on a
+  stalled channel leave the order of the others exact.
 - The top-level bench: `make bench-depths` runs 41 runs at prefetch
   depths 2, 3 and 4, and all pass (commit d81d3e7): the workload at
   544.00 Gb/s, one channel of one intake at 1,000 cells in 1,000 cycles,
