@@ -24,7 +24,6 @@ set trunk_dbu   [$trunk_block getDbUnitsPerMicron]
 set trunk_core  [$trunk_block getCoreArea]
 set trunk_cell  [[ord::get_db] findMaster $::env(RXB_TRUNK_BUF)]
 set tap_cell    [[ord::get_db] findMaster $::env(RXB_TAP_BUF)]
-set tap_width   [expr {$::env(RXB_TAP_WIDTH) * $trunk_dbu}]
 set trunk_step  [expr {$::env(RXB_TRUNK_STEP) * $trunk_dbu}]
 set gate_span   [expr {$::env(RXB_GATE_SPAN) * $trunk_dbu}]
 set gate_group_span [expr {$::env(RXB_GATE_GROUP_SPAN) * $trunk_dbu}]
@@ -85,6 +84,49 @@ proc rxb_trunk_split {sinks span} {
          [rxb_trunk_split [lrange $sinks $half end] $span]
 }
 
+# Tree columns. The banks stand almost the core's full height, and over
+# a bank M6 is the only layer that runs east-west, shared with every
+# signal that crosses it. On backend_13 the global route sent five
+# clock nets that crossed a central bank round its end, 93 to 154 um of
+# M5 for 23 to 76 um of reach, and they added 23 to 34 ps to whole
+# branches. With RXB_TAP_COLUMNS = channels, the columns end at the
+# banks' middles, so that a column holds the registers of one channel
+# between banks (and of the strips above or below the banks beside it),
+# and neither a column's nets nor a clock gate's copies cross a bank.
+# With width, the columns are RXB_TAP_WIDTH wide from the core's west
+# edge.
+proc rxb_trunk_edges {} {
+  global trunk_block trunk_core trunk_dbu
+  set edges {}
+  if {$::env(RXB_TAP_COLUMNS) eq "channels"} {
+    foreach inst [$trunk_block getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      if {[$box getDY] * 2 < [$trunk_core dy]} continue
+      lappend edges [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+  } elseif {$::env(RXB_TAP_COLUMNS) eq "width"} {
+    set width [expr {$::env(RXB_TAP_WIDTH) * $trunk_dbu}]
+    for {set x [expr {[$trunk_core xMin] + $width}]} {$x < [$trunk_core xMax]} {set x [expr {$x + $width}]} {
+      lappend edges $x
+    }
+  } else {
+    utl::error FLW 33 "clock_trunk: RXB_TAP_COLUMNS is '$::env(RXB_TAP_COLUMNS)', not channels or width"
+  }
+  lsort -integer $edges
+}
+
+proc rxb_trunk_column {x} {
+  set column 0
+  foreach edge $::rxb_trunk_edges {
+    if {$x >= $edge} { incr column }
+  }
+  return $column
+}
+
+set ::rxb_trunk_edges [rxb_trunk_edges]
+utl::report "clock_trunk: column edges at [lmap edge $::rxb_trunk_edges { format %.1f [expr {double($edge) / $trunk_dbu}] }] um"
+
 # ======================================================================
 # Roots
 # ======================================================================
@@ -105,21 +147,26 @@ foreach mux [get_cells -hierarchical -filter "ref_name =~ AO22*" *u_clock_mux_*]
 # and a tree built below it took up to 190 ps more than an ungated leaf.
 # Each gate is copied for every group of its registers that spans more
 # than the gate span, and each copy stands at the middle of its group.
-# The copies share the gate's clock, enable and test enable.
+# The copies share the gate's clock, enable and test enable. A group
+# never spans two columns.
 set clones 0
 foreach inst [$trunk_block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set gated [[$inst findITerm GCLK] getNet]
   if {$gated eq "NULL"} continue
-  set sinks {}
+  set by_column [dict create]
   foreach iterm [$gated getITerms] {
     if {![$iterm isInputSignal]} continue
     lassign [$iterm getAvgXY] found x y
-    lappend sinks [list $iterm $x $y]
+    dict lappend by_column [rxb_trunk_column $x] [list $iterm $x $y]
   }
-  if {[llength $sinks] == 0} continue
+  if {[dict size $by_column] == 0} continue
+  set groups {}
+  foreach column [lsort -integer [dict keys $by_column]] {
+    lappend groups {*}[rxb_trunk_split [dict get $by_column $column] $gate_span]
+  }
   set index 0
-  foreach group [rxb_trunk_split $sinks $gate_span] {
+  foreach group $groups {
     set gate $inst
     if {$index > 0} {
       set gate [odb::dbInst_create $trunk_block [$inst getMaster] [$inst getName]_copy$index]
@@ -157,7 +204,7 @@ foreach {port root} $roots {
   foreach iterm [$rnet getITerms] {
     if {![$iterm isInputSignal]} continue
     lassign [$iterm getAvgXY] found x y
-    dict lappend cells [list [expr {int(($x - [$trunk_core xMin]) / $tap_width)}] [expr {$y >= $middle}]] $iterm
+    dict lappend cells [list [rxb_trunk_column $x] [expr {$y >= $middle}]] $iterm
   }
 
   # Each cell gets a cell buffer at the centre of its sinks. It drives
@@ -205,12 +252,23 @@ foreach {port root} $roots {
       [join $key _] [expr {$x / $trunk_dbu}] [expr {$y / $trunk_dbu}] [llength $registers] [llength $gates] $group_count]
   }
 
-  # The root drives a spine driver at the middle row for each side. Each
-  # spine runs out along that row with a repeater every trunk step, and
-  # each tap hangs on the spine segment above it.
-  set spine_y 0.0
-  foreach tap $taps {
-    set spine_y [expr {$spine_y + [lindex $tap 2] / [llength $taps]}]
+  # The root drives a spine driver for each side, at the taps' mean row
+  # or at RXB_SPINE_Y (um). Each spine runs out along that row with a
+  # repeater every trunk step, and each tap hangs on the spine segment
+  # above it. The central banks stand on the core's south edge and leave
+  # a strip along the north edge, where M2 and M4 carry the signals and
+  # M6 is nearly free: on backend_13's global route, M6 over those banks
+  # held 5 to 7 wires a routing cell of about 8 tracks at the taps' mean
+  # row (near 50 um) and 0 to 3 at 88 to 96 um over three of the four.
+  # A spine at that row crosses the central banks in the strip and the
+  # outer banks, whose M6 is lightly used, over the bank.
+  if {$::env(RXB_SPINE_Y) ne ""} {
+    set spine_y [expr {$::env(RXB_SPINE_Y) * $trunk_dbu}]
+  } else {
+    set spine_y 0.0
+    foreach tap $taps {
+      set spine_y [expr {$spine_y + [lindex $tap 2] / [llength $taps]}]
+    }
   }
   foreach side {west east} {
     set sign [expr {$side eq "west" ? -1 : 1}]

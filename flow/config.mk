@@ -132,8 +132,10 @@ export RXB_CLOCK_LAYER         = M5
 export CTS_BUF_LIST            = BUFx12f_ASAP7_75t_SL
 export RXB_MACRO_CLOCK_BUF     = BUFx16f_ASAP7_75t_SL
 
-# Core clock trunks (clock_trunk.tcl): one tap for each column of this
-# width (um) and each half of the core, a trunk repeater at least every
+# Core clock trunks (clock_trunk.tcl): one tap for each column and each
+# half of the core, the columns ending at the banks' middles (channels)
+# or every RXB_TAP_WIDTH um (width), the spines at RXB_SPINE_Y um (the
+# taps' mean row when empty), a trunk repeater at least every
 # step (um) of trunk wire, and a copy of a clock gate for each group of
 # its registers wider than the gate span (um). Of steps of 30, 45, 60 and
 # 100 um, 45 gave the earliest latest branch on backend_6's placement
@@ -142,7 +144,9 @@ export RXB_MACRO_CLOCK_BUF     = BUFx16f_ASAP7_75t_SL
 export RXB_CLOCK_TRUNK         = 1
 export RXB_TRUNK_BUF           = BUFx16f_ASAP7_75t_SL
 export RXB_TAP_BUF             = BUFx16f_ASAP7_75t_SL
+export RXB_TAP_COLUMNS         = channels
 export RXB_TAP_WIDTH           = 50
+export RXB_SPINE_Y             =
 export RXB_TRUNK_STEP          = 45
 export RXB_GATE_SPAN           = 40
 export RXB_GATE_GROUP_SPAN     = 15
