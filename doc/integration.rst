@@ -524,21 +524,20 @@ judged (backend_2).
 =============
 
 The block is not released and not signed off at this commit. The
-figures above come from the runs named with them. Run backend_13, one
-``make signoff`` from an empty build folder on the RTL of this commit,
-did not pass sign-off. Run backend_9's final database gave SIGNOFF PASS
-on the older RTL of its commit.
+figures above come from the runs named with them. Run backend_14 took the
+RTL and clock tree of this commit from backend_13's placement through
+the routes, the ECO and sign-off, and did not pass sign-off on shift-mode
+hold alone. Run backend_9's final database gave SIGNOFF PASS on the older
+RTL of its commit.
 
 The open items are listed in the following table.
 
 =============================== ======================================================= ===============
 Item                            State                                                   Run
 =============================== ======================================================= ===============
-Functional setup                -12.7 ps at SS on 12 endpoints in pipe 0                backend_13
-Functional hold                 -12.3 ps at FF on 20 endpoints in pipe 0                backend_13
-Shift-mode hold                 -9.9 ps at TT and -30.7 ps at FF on ``in0_cell_data``   backend_13
-                                paths; -2.1 ps at FF on ``apb_prdata[14]``
-``clk_n`` tree                  insertion 395.3 ps and skew 108.9 ps at SS              backend_13
-Views                           built from backend_13's final database, which did       backend_13
+Shift-mode hold                 -0.8 ps at SS, -8.2 ps at TT and -19.7 ps at FF on      backend_14
+                                four intake inputs (``in3_cell_data[90]``,
+                                ``in0_cell_pass[1:0]``, ``in0_cell_valid``)
+Views                           built from backend_14's final database, which did       backend_14
                                 not pass sign-off
 =============================== ======================================================= ===============

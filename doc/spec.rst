@@ -665,17 +665,22 @@ Median latencies, n and s   within 25 ps    within 25 ps
 The two trees are built alike so that their median sink latencies match.
 Each core root drives a spine each way along the middle of the core, with
 a strong SLVT repeater every 45 um, and each spine drives a cell buffer
-for every 50 um column and half of the core that holds its registers.
+for every column and half of the core that holds its registers. The
+columns end at the middles of the eight banks, so that a column holds
+the registers of one channel between banks and of the strips beside it,
+and no tree net below the spines crosses a bank, where M6 is the only
+east-west layer and the signals that cross the central banks fill it.
 The cell buffer drives a tap for the cell's ungated registers and a
 buffer for each group of its clock gates within 15 um, and a gate whose
-registers spread over more than 40 um is copied for each group of them.
+registers spread over more than 40 um, or over two columns, is copied
+for each group of them.
 The tree builder builds only the leaf level below each tap and each gate.
 Delay buffers then bring every branch and every cell up to, but not
 past, the latest median of either tree, which also matches the two
 trees. Every clock net is routed on M5 to M7 with the default rule,
 since a double-spacing rule sent the spines round the banks in the
-global route. The figures of the trials are in runs clock_trials_2 and
-backend_6.
+global route. The figures of the trials are in runs clock_trials_2,
+backend_6 and backend_14.
 The bank clock pins hang on the register tree, not on a separate macro tree,
 and are clocked no later than the registers that launch into them. The
 prefetch entries, the write staging buffer and the crossbar registers are

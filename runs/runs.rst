@@ -109,6 +109,13 @@ backend_13  route        --        --        --         --        0     --      
 backend_13  eco          --        --        -36.5      --        0     --             9172058, slew repair, shift      123 min
 backend_13  final        -12.7     -0.049    -12.3      --        0     12,943.1       9172058, clk_n 395.3 ps          --
 trial 1d20a global route +0.1      0         +7.2       0         --    --             1d20ab4, arrival order, 4 cores  --
+trial 17b   global route -0.2      -0.000    +7.9       0         --    --             tree by channel, spines 92 um    --
+trial 17c   global route -0.7      -0.002    +10.0      0         --    --             as 17b, clock on M4 to M7        --
+backend_14  cts, repair  -15.1     -0.018    +10.0      --        --    --             cd52291, clk_n 333.6 ps          16 min
+backend_14  global route -0.2      -0.000    +10.0      0         --    --             cd52291, clk_n 347.7 ps          22 min
+backend_14  route        --        --        --         --        0     --             cd52291, 8 passes                90 min
+backend_14  eco          --        --        -19.4      --        0     --             cd52291, shift route 84 min      90 min
+backend_14  final        +0.5      0         +9.7       --        0     12,736.9       cd52291, clk_n 345.1 ps          --
 =========== ============ ========= ========= ========== ========= ===== ============== ================================ ============
 
 2 Records
@@ -183,3 +190,8 @@ trial 1d20a global route +0.1      0         +7.2       0         --    --      
   ``make signoff`` from an empty build folder, the ECO's slew repair
   ahead of its route, and the clock tree of ``clk_n`` that the new
   placement made late (insertion 395.3 ps, skew 108.9 ps).
+* backend_14.rst: clock tree columns that end at the banks' middles,
+  with trials of the spine row and of M4 for the clock, through the
+  detailed route, the ECO and sign-off from backend_13's placement
+  (functional timing and the clock figures met, shift hold missed on
+  four intake inputs by up to 19.7 ps).

@@ -11,9 +11,9 @@ escape) keep the recirculation free of deadlock. An APB4 register file holds
 region sizes, credit limits and twelve queue-occupancy probes. The block is
 one flat hardened level in ASAP7 at 1.0625 GHz (941 ps), with 12 SRAM macros.
 
-![Routed layout of rxb](runs/backend_13.png)
+![Routed layout of rxb](runs/backend_14.png)
 
-The picture is the final database of run backend_13 (413.4 x 108.0 um
+The picture is the final database of run backend_14 (413.4 x 108.0 um
 die), built from this commit's RTL: the eight 256x128 banks stand
 upright in four pairs, each pair around the channel that holds its
 pipe's buffer logic, pipes 0 and 2 in the west half and 3 and 1 in the
@@ -23,22 +23,19 @@ and the delivery pins beside the crossbar.
 ## Status
 
 The block is **not signed off at this commit**, and release 1.0 has not
-been made. Run backend_13 built this commit's RTL from an empty `build/`
-in a fresh clone (`make route` at commit 506bf26, then `SIGNOFF_RECORD=1
-make signoff` at commit 9172058, whose flow inputs up to the detailed
-route are those of 506bf26). Its detailed route and ECO route left no
-violation, and its sign-off did not pass: functional setup -12.7 ps at
-SS on the new order path of pipe 0, functional hold -12.3 ps at FF,
-shift-mode hold -9.9 ps at TT and -30.7 ps at FF on pipe 0's intake
-inputs, shift output hold -2.1 ps at FF, and the `clk_n` tree (insertion
-395.3 ps and skew 108.9 ps at SS, against 350 and 80 ps) in the
-project's clock check. Slew, capacitance and fanout pass in both modes
-at every corner. The earlier `SIGNOFF PASS` of run backend_9 stands only
-for that database and its older RTL, and `runs/signoff.csv` still holds
-its figures. Each figure below names its run; `runs/runs.rst` lists the
-runs and their records, and the history of each fault is kept there.
-`rxb` is one flat level with no hardened partition, so flat timing
-across a hierarchy does not apply.
+been made. Run backend_14 took this commit's RTL and clock tree from
+backend_13's placement, whose inputs are this commit's, through the
+tree, the routes, the ECO and `SIGNOFF_RECORD=1 make signoff` at commit
+cd52291 (`NUM_CORES=4`). Its routes left no violation, functional setup
+(+0.5 ps at SS) and hold pass at every corner, the clock figures meet
+their limits, and every sign-off group but slack passes. Sign-off did not
+pass on shift-mode hold at four intake inputs: -0.8 ps at SS, -8.2 ps at
+TT and -19.7 ps at FF. The earlier `SIGNOFF PASS` of run backend_9
+stands only for that database and its older RTL, and `runs/signoff.csv`
+still holds its figures. Each figure below names its run; `runs/runs.rst`
+lists the runs and their records, and the history of each fault is kept
+there. `rxb` is one flat level with no hardened partition, so flat
+timing across a hierarchy does not apply.
 
 Closed at this commit:
 
@@ -72,26 +69,33 @@ Closed at this commit:
   Three deliberate faults in `tests/faults` are caught.
 - Coverage and mutants in the local CI run at 9172058: sign-off's
   coverage (3 of 3 items) and mutant (2 of 2 items) checks passed.
-- On backend_13's final database, sign-off's design, bench (12 runs),
-  gate-level bench (24 of 24), coverage, mutants, equivalence, RTL
-  match, structure, size, crossings, placement, macros, grid, routing,
-  DRC, LVS, corners, parasitics, SDC, constrained, exceptions, clocks,
-  goals, faults, power and IR drop pass, and so do slew, capacitance and
-  fanout (the electrical group failed only on stale pending rows of
-  backend_12, now removed). The project's checks there: scan shift
-  through all 16 chains, hold-repair buffers (3.84% of the cell area),
-  SLVT share and the four-state run pass; the clock figures do not.
+- On backend_14's final database, sign-off's design, bench (18 of 18
+  items), gate-level bench (24 of 24), coverage, mutants, equivalence,
+  RTL match, structure, size, crossings, placement, macros, grid,
+  routing, DRC, LVS, corners, parasitics, electrical (slew, capacitance,
+  fanout), SDC, constrained, exceptions, clocks, goals, faults, power and
+  IR drop pass, and in the slack group functional setup and hold, shift
+  setup and the output holds pass at every corner. The project's checks
+  there pass: scan shift through all 16 chains, the clock figures
+  (`clk_n` 345.1 ps insertion and 48.1 ps skew at SS, `clk_s` 338.1 and
+  47.1 ps), hold-repair buffers (3.41% of the cell area), SLVT share and
+  the four-state run.
+- The clock tree: its columns end at the middles of the banks, so that
+  no tree net below the spines crosses a bank (backend_13's global route
+  had sent five that did round the banks' ends, and `clk_n` insertion
+  rose to 417.9 ps; `runs/backend_14.rst`).
 - The fixed outline: die 413.424 x 108.000 um and core 409.104 x
   103.680 um are constants of the flow, and the floorplan check fails on
   any other outline.
 - The flow through global placement, with scan (16 chains, each ending on
   a register that reset sets) and the floorplan check, run by CI with
   `signoff run --early`; utilisation at the floorplan 54.6% of the core.
-- The flow from an empty `build/` to a final database with no routing
-  violation (backend_13): detailed route in 99 minutes to no marker, the
-  ECO's functional session (setup -31.6 ps before and +5.1 ps after its
-  repair on its extraction) and its shift session, which routed 6,850
-  nets to no marker.
+- The flow from the placement to a final database with no routing
+  violation (backend_14): detailed route in 90 minutes to no marker, the
+  ECO's functional session (setup -26.2 ps before and +5.2 ps after its
+  repair on its extraction) and its shift session, which routed 5,246
+  nets to no marker. Backend_13 ran the whole flow from an empty
+  `build/` with the earlier tree.
 - CI: 5 of 5 in 1,310 s (local run on a clean clone with an empty
   `HOME`, commit 9172058, beside the ECO of run backend_13), which
   misses the aim of 20 minutes.
@@ -99,19 +103,15 @@ Closed at this commit:
 Open at this commit (the project's own items stand in `signoff/pending`
 under keys without a colon, the sign-off misses under their check names):
 
-- Functional setup: -12.7 ps at SS on 12 endpoints of backend_13, the
-  worst from pipe 0's arrival-order window to its order bits (846 ps of
-  logic, launched 78 ps after its capture clock).
-- Functional hold: -12.3 ps at FF on 20 endpoints in pipe 0's prefetch.
-- Shift-mode hold: -9.9 ps at TT (10 endpoints) and -30.7 ps at FF
-  (122 endpoints) from `in0_cell_data` into `u_intake0`'s pin
-  registers; shift output hold -2.1 ps at FF on `apb_prdata[14]`.
-- Clock tree of `clk_n`: insertion 395.3 ps at SS and skew 108.9, 102.7
-  and 100.8 ps at SS, TT and FF against 350 and 80 ps; `clk_s` insertion
-  356.6 ps at SS. The tree read 355.1 ps after clock tree synthesis and
-  417.9 ps after the global route, at pipe 0's gated prefetch and
-  write-stage subtrees (`runs/backend_13.rst`, section 5). The timing
-  misses above sit under these branches.
+- Shift-mode hold: -0.8 ps at SS and -8.2 ps at TT on
+  `in3_cell_data[90]` into `u_intake3`, -19.7 ps at FF on four intake
+  inputs (-37.3 ps in all). The input budget in shift mode is set against
+  the register at the tree's mean arrival, these capture registers are
+  clocked up to 52.6 ps later, and the ECO's shift session mends on
+  estimates taken before its route (`runs/backend_14.rst`, section 5).
+- Backend_14 began from backend_13's placement and ran its stages with
+  `NUM_CORES=4`; one `make signoff` from an empty `build/` at the
+  default count has not been run with this tree.
 - Control mutant 95 (`open_dest` inverted in the cell buffer's outcome
   without a refill) survived the bench at 9e1152f; its state is argued
   unreachable (a tagged simulation copy of all twelve runs at depths 2,
@@ -120,7 +120,7 @@ under keys without a colon, the sign-off misses under their check names):
 - Release: needs one `make signoff` from an empty `build/` with
   `SIGNOFF PASS` and an empty `signoff/pending`, then `signoff run
   --release`. Not made.
-- Size: 86,943 cells in backend_13's final database (its final report)
+- Size: 85,808 cells in backend_14's final database (its final report)
   against the plan's 48,000. The base logic (14,061 flip-flops at RTL
   freeze) is about twice the plan's estimate.
 
@@ -131,35 +131,35 @@ and the run that gave it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, packets of 4 cells or more | 544 Gb/s | 544.00 Gb/s | bench `test=workload` (sign-off of backend_13, and `make bench-depths` at d81d3e7) |
+| Throughput, packets of 4 cells or more | 544 Gb/s | 544.00 Gb/s | bench `test=workload` (sign-off of backend_14, and `make bench-depths` at d81d3e7) |
 | Throughput at `PREFETCH_DEPTH` 2 and 4 | 544 Gb/s | 544.00 and 544.00 Gb/s; one channel of one intake 1,000 cells in 1,000 cycles at depths 2, 3 and 4 | `make bench-depths` at d81d3e7 |
 | Cell latency, pin to pin, uncontended | 8 cycles | 6 cycles with back-to-back packets of 1 to 13 cells on mixed channels; 4 cycles with 4-cell packets on channels 0, 1 and 2 in turn from one intake to one port; 5, 6 and 6 cycles at depths 2, 3 and 4 for a stream of channels 1 and 2 beside 24 cells held for another port | `make bench-depths` at d81d3e7, `test=latency`, `test=mixed_latency` and `test=held_port` |
 | Credit to cell latency | 5 cycles | 3 cycles | `make bench-depths` at d81d3e7, `test=latency` |
-| Line and branch coverage | 90% | pass (3 of 3 items) | sign-off of backend_13 and the local CI run at 9172058 |
-| Mutants caught, all modules and control | 26 of 30, 14 of 20 | pass (2 of 2 items); 30 of 30 and 19 of 20 at 9e1152f | sign-off of backend_13; `signoff --only mutants` at 9e1152f |
-| Gate-level bench, both netlists | every run | 24 of 24 | sign-off of backend_13 |
-| Setup at SS, functional mode | 0 ps | -12.7 ps (miss) | sign-off of backend_13 |
+| Line and branch coverage | 90% | pass (3 of 3 items) | sign-off of backend_14 and the local CI run at 9172058 |
+| Mutants caught, all modules and control | 26 of 30, 14 of 20 | pass (2 of 2 items); 30 of 30 and 19 of 20 at 9e1152f | sign-off of backend_14; `signoff --only mutants` at 9e1152f |
+| Gate-level bench, both netlists | every run | 24 of 24 | sign-off of backend_14 |
+| Setup at SS, functional mode | 0 ps | +0.5 ps | sign-off of backend_14 |
 | Placed setup at SS, before repair | about -47 ps | -91.9 ps (-3.5 ps after placement repair) | backend_13 |
-| Setup at SS, shift mode | 0 ps | +632.5 ps | sign-off of backend_13 |
-| Hold at SS, TT, FF, functional mode | 0 ps | +18.7, +5.5, -12.3 ps (miss at FF) | final report of backend_13; sign-off of backend_13 |
-| Hold at SS, TT, FF, shift mode | 0 ps | pass at SS, -9.9 ps at TT and -30.7 ps at FF (miss) | sign-off of backend_13 |
-| Insertion delay, clk_n and clk_s | 350 ps | 395.3 and 356.6 ps at SS (miss), 326.1 and 280.4 ps at TT, 291.5 and 246.6 ps at FF | `make checks` on backend_13 |
-| Skew, clk_n and clk_s | 80 ps | 108.9 and 67.8 ps at SS, 102.7 and 56.0 at TT, 100.8 and 56.3 at FF (miss on clk_n) | `make checks` on backend_13 |
-| Median sink latencies matched | 25 ps | 7.0, 3.7, 2.5 ps at SS, TT, FF | `make checks` on backend_13 |
-| Hold-repair buffers | 9% of cell area | 3.84% at SS | final report of backend_13 |
-| SLVT share | 32% of cells | 10.9% | final report of backend_13 |
-| Slew | 320 ps | no pin over in either mode at SS, TT and FF | sign-off of backend_13 |
-| Clock slew at register pins | 60 ps | pass | sign-off of backend_13 (clocks, 16 of 16 items) |
-| Detailed route | no violation | 0 after 8 passes in 99 min; ECO route of 6,850 nets 0 | backend_13 |
-| LVS | clean | pass | sign-off of backend_13 |
-| DRC | clean | pass | sign-off of backend_13 |
-| Static IR drop per rail | 3% | 1.72% (12.0 mV) | sign-off of backend_13 |
-| Power on the workload | - | 115.8 mW (80.1 mW in the SRAMs) | sign-off of backend_13 |
+| Setup at SS, shift mode | 0 ps | +733.7 ps | sign-off of backend_14 |
+| Hold at SS, TT, FF, functional mode | 0 ps | +29.8, +16.5, +9.7 ps; pass at every corner | final report of backend_14; sign-off of backend_14 |
+| Hold at SS, TT, FF, shift mode | 0 ps | -0.8 ps at SS, -8.2 ps at TT, -19.7 ps at FF (miss, 1, 1 and 4 endpoints) | sign-off of backend_14 |
+| Insertion delay, clk_n and clk_s | 350 ps | 345.1 and 338.1 ps at SS, 277.8 and 269.8 ps at TT, 243.8 and 235.5 ps at FF | `make checks` on backend_14 |
+| Skew, clk_n and clk_s | 80 ps | 48.1 and 47.1 ps at SS, 44.7 and 42.1 at TT, 46.9 and 41.7 at FF | `make checks` on backend_14 |
+| Median sink latencies matched | 25 ps | 1.7, 3.3, 5.1 ps at SS, TT, FF | `make checks` on backend_14 |
+| Hold-repair buffers | 9% of cell area | 3.41% at SS | final report of backend_14 |
+| SLVT share | 32% of cells | 10.2% | final report of backend_14 |
+| Slew | 320 ps | no pin over in either mode at SS, TT and FF | sign-off of backend_14 |
+| Clock slew at register pins | 60 ps | pass | sign-off of backend_14 (clocks, 16 of 16 items) |
+| Detailed route | no violation | 0 after 8 passes in 90 min; ECO route of 5,246 nets 0 | backend_14 |
+| LVS | clean | pass | sign-off of backend_14 |
+| DRC | clean | pass | sign-off of backend_14 |
+| Static IR drop per rail | 3% | 1.71% (12.0 mV) | sign-off of backend_14 |
+| Power on the workload | - | 113.3 mW (80.0 mW in the SRAMs) | sign-off of backend_14 |
 | Scan chains | 16 within 10% | 16 chains of 847 to 917 flops (8.3%), 1 lockup latch, unchanged by the reorder | placement_4; clock_trials_2 t6 |
-| Scan shift through every chain | 16 chains | 16 of 16 pass | `make scan-sim` on backend_13 |
-| Control outputs known after reset | none unknown | none unknown on the RTL and on the final netlist | `make checks` (four-state run) on backend_13 |
+| Scan shift through every chain | 16 chains | 16 of 16 pass | `make scan-sim` on backend_14 |
+| Control outputs known after reset | none unknown | none unknown on the RTL and on the final netlist | `make checks` (four-state run) on backend_14 |
 | Utilization at floorplan | 53% | 54.6% of the fixed core | floorplan check in the local CI run at 9172058 |
-| Placed instances | about 48,000 | 86,943 cells in the final database (open) | final report of backend_13 |
+| Placed instances | about 48,000 | 85,808 cells in the final database (open) | final report of backend_14 |
 | Outline | fixed at RTL freeze, die at most 44,650 um2 | die 413.424 x 108.000 um (44,649.8 um2), core 409.104 x 103.680 um | backend_4 |
 
 ## Layout of the repository
