@@ -96,9 +96,9 @@ Closed at this commit:
   repair on its extraction) and its shift session, which routed 5,246
   nets to no marker. Backend_13 ran the whole flow from an empty
   `build/` with the earlier tree.
-- CI: 5 of 5 in 1,310 s (local run on a clean clone with an empty
-  `HOME`, commit 9172058, beside the ECO of run backend_13), which
-  misses the aim of 20 minutes.
+- CI: 5 of 5 in 1,234 s (local run on a clean clone with an empty
+  `HOME`, commit 2700390, alone on the machine), which misses the aim
+  of 20 minutes.
 
 Open at this commit (the project's own items stand in `signoff/pending`
 under keys without a colon, the sign-off misses under their check names):
@@ -193,9 +193,9 @@ lock,design,bench,coverage,mutants` beside the flow through global
 placement (`make place`), then the floorplan and scan check with its
 self-test and `signoff run --early` on the placed database, and ends with
 a line `N passed, N failed in S s`. A local run on a clean clone with
-an empty `HOME` (commit 9172058) passed 5 of 5 in 1,310 s, the function
-checks 346 s of it beside placement, with run backend_13's ECO on the
-same cores. Placement is most of it; the aim is 20 minutes.
+an empty `HOME` (commit 2700390) passed 5 of 5 in 1,234 s, the function
+checks 317 s of it beside placement, with nothing else on the machine.
+Placement is most of it; the aim is 20 minutes.
 
 `make signoff` builds every stage from the committed files (synthesis,
 floorplan, placement, clock tree, global and detailed route, the
