@@ -197,39 +197,46 @@ route: grt
 # Post-route ECO
 # ======================================================================
 
-# The ECO (flow/eco.tcl) runs twice. The functional session reads the
-# routed database and writes 5_eco_func.odb, repaired on extracted
-# parasitics, with the nets that its edits changed left to route and a
-# list of the nets to route again. The shift session repairs that
-# database's shift-mode hold and routes both sessions' nets in one
-# detailed route into 5_eco.odb. A session with no slack missed and
-# nothing to route passes its database on unchanged. The detailed route
-# runs on ROUTE_CORES threads, like the routing stage. A shift session
-# whose router lost a pin's access point (DRT-1231) has listed the pin
-# and runs again from its input, at most three times.
-ECO_INPUTS     = flow/config.mk flow/eco.tcl flow/cts_repair.tcl constraints/rxb_shift.sdc
+# The ECO (flow/eco.tcl) runs in three sessions. The functional session
+# reads the routed database and writes 5_eco_func.odb, repaired on
+# extracted parasitics, with the nets that its edits changed left to
+# route, a list of the nets to route again and its functional slack lists
+# (flow/eco_slack.tcl). The shift session repairs that database's
+# shift-mode hold and routes both sessions' nets in one detailed route
+# into 5_eco_shift.odb. The mend session mends the shift-mode hold left
+# on that routed database's extraction and routes its edits into
+# 5_eco.odb. A session with no slack missed and nothing to route passes
+# its database on unchanged. The detailed route runs on ROUTE_CORES
+# threads, like the routing stage. A routing session whose router lost a
+# pin's access point (DRT-1231) has listed the pin and runs again from
+# its input, at most three times.
+ECO_INPUTS     = flow/config.mk flow/eco.tcl flow/eco_slack.tcl flow/cts_repair.tcl constraints/rxb_shift.sdc
 
 eco: route
 	@$(call inputs_hash,$(STAMPS)/route $(ECO_INPUTS) <(echo $(ROUTE_CORES))); \
 	if $(call stamp_current,$(RESULTS)/5_eco.odb,eco); then \
 	  echo "eco: up to date"; \
 	else \
-	  rm -f $(STAMPS)/eco $(STAMPS)/final $(STAMPS)/views $(RESULTS)/5_eco_func.odb $(RESULTS)/5_eco.odb \
-	    $(RESULTS)/5_eco_func_reroute.txt $(RESULTS)/5_eco_func_slack.txt $(RESULTS)/5_eco_*noaccess.txt; \
+	  rm -f $(STAMPS)/eco $(STAMPS)/final $(STAMPS)/views $(RESULTS)/5_eco_func.odb $(RESULTS)/5_eco_shift.odb \
+	    $(RESULTS)/5_eco.odb $(RESULTS)/5_eco_func_reroute.txt $(RESULTS)/5_eco_func_slack.txt \
+	    $(RESULTS)/5_eco_func_pin_slack.txt $(RESULTS)/5_eco_mend_func_*slack.txt $(RESULTS)/5_eco_*noaccess.txt; \
 	  $(ORFS) NUM_CORES=$(ROUTE_CORES) RXB_ECO_MODE=func \
 	    RUN_LOG_NAME_STEM=5_4_eco_func run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl; \
-	  for file in 5_eco_func.odb 5_eco_func_reroute.txt 5_eco_func_slack.txt; do \
+	  for file in 5_eco_func.odb 5_eco_func_reroute.txt 5_eco_func_slack.txt 5_eco_func_pin_slack.txt; do \
 	    test -f $(RESULTS)/$$file || exit 1; \
 	  done; \
-	  for try in 1 2 3; do \
-	    before=$$(if [ -f $(RESULTS)/5_eco_noaccess.txt ]; then wc -l < $(RESULTS)/5_eco_noaccess.txt; else echo 0; fi); \
-	    $(ORFS) NUM_CORES=$(ROUTE_CORES) RXB_ECO_CORES=$(ROUTE_CORES) RXB_ECO_MODE=shift \
-	      RUN_LOG_NAME_STEM=5_5_eco_shift_$$try run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl && break; \
-	    after=$$(if [ -f $(RESULTS)/5_eco_noaccess.txt ]; then wc -l < $(RESULTS)/5_eco_noaccess.txt; else echo 0; fi); \
-	    if [ "$$after" -le "$$before" ] || [ $$try = 3 ]; then exit 1; fi; \
-	    echo "eco: shift session again, $$after pins without access listed"; \
+	  for step in 5_5_shift:5_eco_shift.odb:5_eco_noaccess.txt 5_6_mend:5_eco.odb:5_eco_mend_noaccess.txt; do \
+	    IFS=: read stem result list <<< "$$step"; mode=$${stem#*_*_}; \
+	    for try in 1 2 3; do \
+	      before=$$(if [ -f $(RESULTS)/$$list ]; then wc -l < $(RESULTS)/$$list; else echo 0; fi); \
+	      $(ORFS) NUM_CORES=$(ROUTE_CORES) RXB_ECO_CORES=$(ROUTE_CORES) RXB_ECO_MODE=$$mode \
+	        RUN_LOG_NAME_STEM=$${stem%_*}_eco_$${mode}_$$try run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl && break; \
+	      after=$$(if [ -f $(RESULTS)/$$list ]; then wc -l < $(RESULTS)/$$list; else echo 0; fi); \
+	      if [ "$$after" -le "$$before" ] || [ $$try = 3 ]; then exit 1; fi; \
+	      echo "eco: $$mode session again, $$after pins without access listed"; \
+	    done; \
+	    test -f $(RESULTS)/$$result || exit 1; \
 	  done; \
-	  test -f $(RESULTS)/5_eco.odb || exit 1; \
 	  $(call stamp_write,eco); \
 	fi
 

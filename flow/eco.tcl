@@ -3,21 +3,25 @@
 # Timing ECO on the routed database
 # ----------------------------------------------------------------------
 
-# The ECO runs once for each mode (RXB_ECO_MODE): the functional session
-# repairs the routed database, and the shift session repairs the hold of
-# that result in shift mode, which no earlier stage times. The detailed
-# router's first passes took about 20 minutes whatever the number of
-# nets (2,397 in the functional session of run backend_9, 3,531 in its
-# shift session), so there is one detailed route, at the end of the shift
-# session, for the edits of both. The functional session leaves the nets
-# that its edits changed with global-route guides and no wires, and lists
-# the nets beside its edits for the shift session to route again.
+# The ECO runs in three sessions (RXB_ECO_MODE): the functional session
+# repairs the routed database, the shift session repairs the hold of
+# that result in shift mode, which no earlier stage times, and the mend
+# session mends the shift-mode hold that the shift session's route left.
+# The detailed router's first passes took about 20 minutes whatever the
+# number of nets (2,397 in the functional session of run backend_9,
+# 3,531 in its shift session), so the functional session routes nothing:
+# the shift session routes the edits of both. The functional session
+# leaves the nets that its edits changed with global-route guides and no
+# wires, and lists the nets beside its edits for the shift session to
+# route again. The mend session routes again only where it edits, and
+# with no hold missed it passes its database on unchanged.
 set eco_mode $::env(RXB_ECO_MODE)
-set input  [dict get {func 5_route.odb shift 5_eco_func.odb} $eco_mode]
-set output [dict get {func 5_eco_func.odb shift 5_eco.odb} $eco_mode]
+set input  [dict get {func 5_route.odb shift 5_eco_func.odb mend 5_eco_shift.odb} $eco_mode]
+set output [dict get {func 5_eco_func.odb shift 5_eco_shift.odb mend 5_eco.odb} $eco_mode]
 
 set reroute_file $::env(RESULTS_DIR)/5_eco_func_reroute.txt
 set slack_file $::env(RESULTS_DIR)/5_eco_func_slack.txt
+set pin_slack_file $::env(RESULTS_DIR)/5_eco_func_pin_slack.txt
 
 # Functional setup slack below which the shift session's hold repair
 # leaves a net alone (ps). On backend_11 an HB4xp67 that the repair put
@@ -42,6 +46,8 @@ if {$eco_mode eq "func"} {
   source $::env(SCRIPTS_DIR)/read_liberty.tcl
   read_db $::env(RESULTS_DIR)/$input
   source $::env(PLATFORM_DIR)/setRC.tcl
+}
+if {$eco_mode eq "shift"} {
   # The nets that the functional edits changed have no wires, so
   # extraction leaves them out. On backend_9 their global-route estimate
   # stood after the SPEF was read, but on backend_12 the SPEF read took
@@ -81,7 +87,7 @@ proc rxb_eco_extract {database name} {
 }
 
 rxb_eco_extract $input [file rootname $input]
-if {$eco_mode eq "shift"} {
+if {$eco_mode ne "func"} {
   set ::clock_tree_built 1
   read_sdc $::env(RXB_ROOT)/constraints/rxb_shift.sdc
   set_propagated_clock [all_clocks]
@@ -106,8 +112,10 @@ proc rxb_latest_register {clock} {
   list $latest $worst
 }
 
-# The nets that the functional session changed or listed. A list that
-# cannot be read stops the shift session.
+# The nets that the functional session changed or listed and its
+# functional slack lists (eco_slack.tcl). A list that cannot be read
+# stops the shift session.
+source $::env(RXB_FLOW)/eco_slack.tcl
 set func_reroute {}
 if {$eco_mode eq "shift"} {
   if {![file exists $reroute_file]} {
@@ -116,55 +124,20 @@ if {$eco_mode eq "shift"} {
   set func_reroute [split [string trim [read [set f [open $reroute_file]]]] \n]
   close $f
   utl::report "eco shift: [llength $func_reroute] nets listed by the functional session"
-  if {![file exists $slack_file]} {
-    utl::error FLW 965 "eco shift: no functional slack list from the functional session ($slack_file)"
-  }
-  set func_slack [dict create]
-  foreach line [split [string trim [read [set f [open $slack_file]]]] \n] {
-    if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
-      utl::error FLW 966 "eco shift: unreadable line in $slack_file: $line"
-    }
-    dict set func_slack {*}$line
-  }
-  close $f
-  utl::report "eco shift: [dict size $func_slack] nets below $func_slack_limit ps of functional setup slack"
-}
-
-# ----------------------------------------------------------------------
-# Functional setup slack of every signal net below the limit, taken from
-# the pins of the net (ps, worst over the corners). The shift session
-# times shift mode alone, so it reads this list to keep its hold delay off
-# nets that functional setup needs: on backend_10 a 133 ps delay cell on
-# in1_cell_valid left functional setup at -113.3 ps.
-# ----------------------------------------------------------------------
-proc rxb_write_func_slack {file limit} {
-  set block [ord::get_db_block]
-  set worst [dict create]
-  # A port's net is reached through the cell pins on it
-  set pins [get_pins -hierarchical *]
-  foreach pin $pins {
-    set slack [get_property $pin slack_max]
-    if {![string is double -strict $slack] || $slack >= $limit} continue
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    if {$net eq "NULL"} continue
-    set name [$net getName]
-    if {![dict exists $worst $name] || $slack < [dict get $worst $name]} {
-      dict set worst $name $slack
-    }
-  }
-  set f [open $file w]
-  dict for {name slack} $worst {
-    puts $f [list $name [format %.1f $slack]]
-  }
-  close $f
-  utl::report "eco func: [dict size $worst] nets below $limit ps of setup slack listed, [llength $pins] pins read"
+  set func_slack [rxb_read_slack_list $slack_file]
+  set ::func_pin_slack [rxb_read_slack_list $pin_slack_file]
+  utl::report "eco shift: [dict size $func_slack] nets and [dict size $::func_pin_slack] pins below $func_slack_limit ps of functional setup slack"
 }
 
 # With no slack missed and nothing left to route, the database passes on
 # unchanged.
+# The mend session acts below 2 ps of hold slack: on backend_14 the shift
+# session's extraction and sign-off's differed by at most 0.7 ps.
 set missed 0
+set hold_floor [dict get {func 0.0 shift 0.0 mend 2.0} $eco_mode]
 foreach {scene side} {WC max WC min TC min BC min} {
-  if {[sta::worst_slack -$side -scene $scene] < 0} { set missed 1 }
+  set floor [expr {$side eq "min" ? $hold_floor : 0.0}]
+  if {[sta::worst_slack -$side -scene $scene] < $floor} { set missed 1 }
 }
 if {$eco_mode eq "func"} {
   foreach clock {clk_n clk_s} {
@@ -180,6 +153,16 @@ if {!$missed && ![llength $func_reroute]} {
   }
   utl::report "eco $eco_mode: no slack missed, $input passed on"
   exit
+}
+
+# The mend session times its input in functional mode for the budgets of
+# its mends.
+if {$eco_mode eq "mend"} {
+  rxb_func_slack_of $input $::env(RESULTS_DIR)/[file rootname $input].spef \
+    $::env(RESULTS_DIR)/5_eco_mend_func_slack.txt $::env(RESULTS_DIR)/5_eco_mend_func_pin_slack.txt \
+    $func_slack_limit
+  set ::func_pin_slack [rxb_read_slack_list $::env(RESULTS_DIR)/5_eco_mend_func_pin_slack.txt]
+  utl::report "eco mend: [dict size $::func_pin_slack] pins below $func_slack_limit ps of functional setup slack"
 }
 
 # ======================================================================
@@ -271,6 +254,8 @@ proc rxb_split_clock_leaves {limit} {
 # measured in the session, the largest cost measured stands instead.
 set ::rxb_mend_cost {HB1xp67_ASAP7_75t_R 50 HB2xp67_ASAP7_75t_R 70 HB3xp67_ASAP7_75t_R 90 HB4xp67_ASAP7_75t_R 115}
 set ::rxb_mend_measured [dict create]
+# Cost of the session's delay cells at each mended pin (ps)
+set ::rxb_mend_spent [dict create]
 
 # The pin to mend for an endpoint, or an empty string
 proc rxb_mend_pin {name} {
@@ -309,16 +294,20 @@ proc rxb_mend_hold {count target} {
       continue
     }
     # The budget is the smaller of the session's setup slack at the pin
-    # and, in the shift session, the functional slack that the list gives
-    # for the pin's net, less what the cells take.
+    # and, in the shift-mode sessions, the functional slack that the list
+    # gives for the pin, less what the cells take: those of this call and
+    # of the session's earlier calls at the same pin.
+    set key [get_full_name $pin]
     set setup [get_property $pin slack_max]
     if {![string is double -strict $setup]} { set setup 1e6 }
     set budget $setup
-    if {[info exists ::func_slack]} {
-      set net [[sta::sta_to_db_pin $pin] getNet]
+    if {[info exists ::func_pin_slack]} {
       set functional $::func_slack_limit
-      if {$net ne "NULL" && [dict exists $::func_slack [$net getName]]} {
-        set functional [dict get $::func_slack [$net getName]]
+      if {[dict exists $::func_pin_slack $key]} {
+        set functional [dict get $::func_pin_slack $key]
+      }
+      if {[dict exists $::rxb_mend_spent $key]} {
+        set functional [expr {$functional - [dict get $::rxb_mend_spent $key]}]
       }
       set budget [expr {min($budget, $functional)}]
     }
@@ -354,6 +343,11 @@ proc rxb_mend_hold {count target} {
         set cost [dict get $::rxb_mend_cost $choice]
       }
       set budget [expr {$budget - $cost}]
+      set spent $cost
+      if {[dict exists $::rxb_mend_spent $key]} {
+        set spent [expr {$spent + [dict get $::rxb_mend_spent $key]}]
+      }
+      dict set ::rxb_mend_spent $key $spent
       set slack [get_property $pin slack_min]
       if {![string is double -strict $slack]} { set slack $target }
     }
@@ -365,6 +359,7 @@ proc rxb_mend_hold {count target} {
   }
   set_dont_use $delay_cells
   utl::report "eco: $mended hold endpoints mended with $added delay cells"
+  return $added
 }
 
 # ----------------------------------------------------------------------
@@ -481,7 +476,7 @@ if {$eco_mode eq "func"} {
   # to a margin of 5 ps here.
   set ::env(SETUP_SLACK_MARGIN) 5
   rxb_repair_setup_hold
-} else {
+} elseif {$eco_mode eq "shift"} {
   # Shift mode misses hold on paths that functional mode does not time
   # or times against another clock: scan inputs and scan_en, functional
   # inputs into the intake registers, and crossings between the clk_apb
@@ -520,11 +515,21 @@ if {$eco_mode eq "func"} {
     utl::error FLW 967 "eco shift: $moved nets guarded for functional setup were changed"
   }
 }
-# The shift session mends to 5 ps: on backend_11 apb_prdata[17] lost
-# 5 ps of shift hold between the session and sign-off.
-rxb_mend_hold {*}[dict get {func {40 0.0} shift {400 5.0}} $eco_mode]
+# The shift session mends to 10 ps on estimates: between the session and
+# sign-off, apb_prdata[17] lost 5 ps of shift hold on backend_11 and
+# u_intake0.pin_pass[1] 3.2 ps on backend_14. The mend session mends to
+# 5 ps on the extraction of the routed database.
+set mend_target [dict get {func 0.0 shift 10.0 mend 5.0} $eco_mode]
+set mend_cells [rxb_mend_hold [dict get {func 40 shift 400 mend 400} $eco_mode] $mend_target]
+# A mend session that could add no cell within the budgets passes its
+# database on unchanged, and sign-off reads what is left.
+if {$eco_mode eq "mend" && $mend_cells == 0} {
+  file copy -force $::env(RESULTS_DIR)/$input $::env(RESULTS_DIR)/$output
+  utl::report "eco mend: no delay cell added, $input passed on"
+  exit
+}
 if {$eco_mode eq "func"} {
-  rxb_write_func_slack $slack_file $func_slack_limit
+  rxb_write_func_slack $slack_file $pin_slack_file $func_slack_limit
 }
 
 # ----------------------------------------------------------------------
@@ -562,6 +567,16 @@ if {$eco_mode eq "shift"} {
     $inst setDoNotTouch 0
     if {$net ne "NULL"} { $net setDoNotTouch 0 }
   }
+
+  # The slew buffers speed up the paths that they split, and some of
+  # those end on shift-mode hold: on backend_14 a BUFx4f that split the
+  # 26.5 fF net of in3_cell_data[90] took its hold at
+  # u_intake3.pin_data[90] from +11.4 ps to -18.5 ps at FF after the
+  # mends. The endpoints are mended again on the new estimates.
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  rxb_mend_hold 400 $mend_target
 }
 
 # Cells that kept their master and place are locked, so that only new
@@ -699,7 +714,7 @@ foreach name $func_reroute {
   }
   dict set reroute $name $net
 }
-utl::report "eco shift: [llength $func_reroute] nets of the functional session added, $missing of them no longer in the database"
+utl::report "eco $eco_mode: [llength $func_reroute] nets of the functional session added, $missing of them no longer in the database"
 
 # The scan-enable pin of the scan flops is a bar on M2 about 1 um long
 # with its access points at one end. A kept wire that meets the bar at its
@@ -723,7 +738,7 @@ utl::report "eco: $scan_enable scan-enable nets added"
 
 # Pins whose access the router lost in an earlier try of this session
 # (see below): the nets of their cells are routed again as well.
-set noaccess_file $::env(RESULTS_DIR)/5_eco_noaccess.txt
+set noaccess_file $::env(RESULTS_DIR)/[dict get {shift 5_eco_noaccess.txt mend 5_eco_mend_noaccess.txt} $eco_mode]
 set noaccess {}
 if {[file exists $noaccess_file]} {
   set noaccess [split [string trim [read [set f [open $noaccess_file]]]] \n]
