@@ -340,7 +340,11 @@ signoff:
 # Checks
 # ======================================================================
 
-check-floorplan: place
+# An adopted placement is checked as it stands: building the placement
+# here would stamp it anew and make the clock tree and every later stage
+# redo (on backend_14 it rebuilt synthesis to placement in the sign-off
+# run, at the thread count of that run).
+check-floorplan: $(PLACED)
 	$(PYTHON) scripts/check_floorplan.py --config flow/config.mk \
 	  --floorplan $(FLOW_BUILD)/floorplan/rxb_floorplan.def \
 	  --placed $(FLOW_BUILD)/place/rxb_placed.def
@@ -348,7 +352,7 @@ check-floorplan: place
 check-floorplan-selftest:
 	$(PYTHON) scripts/check_floorplan.py --selftest tests/cases/floorplan
 
-early: place
+early: $(PLACED)
 	signoff run signoff/rxb.toml --early $(RESULTS)/3_place.odb
 
 clean-flow:
