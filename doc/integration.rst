@@ -117,25 +117,25 @@ own insertion delay. The chip's tree must drive the pin early by the mean
 register arrival below, so that the block's registers are clocked together
 with the registers of the neighbouring pipes. The Liberty views carry the
 delay in their arcs, which start at the clock pin. The figures below come
-from run backend_7, the present RTL and flow on its final database: the
-latest and median register by the project's clock checks on that
-database's extraction, the arrivals by sign-off's clock-arrival figures
-(``clock_arrival_CLOCK_MODE_CORNER_ns`` in its report) of the same
-database, read as it gives them. The block is not released yet, so the next sign-off run may
-change them.
+from run backend_15, which gave ``SIGNOFF PASS`` on its final database:
+the latest register by the project's clock checks on that database's
+extraction, the medians by its final report, the arrivals by sign-off's
+clock-arrival figures (``clock_arrival_CLOCK_MODE_CORNER_ns`` in its
+report) of the same database, read as it gives them. The block is not
+released yet, so a later run may change them.
 
 =============================== ========== ========== ========== ==================================
 Figure, ps                      SS         TT         FF         Run
 =============================== ========== ========== ========== ==================================
-``clk_n`` latest register       332.2      261.3      231.3      backend_7, project checks
-``clk_s`` latest register       363.3      291.4      254.2      backend_7, project checks
-``clk_n`` median register       311.5                            backend_7, final report
-``clk_s`` median register       320.0                            backend_7, final report
-``clk_apb`` median register     275.4                            backend_7, final report
-``clk_n`` clock arrival         288.0      228.2      197.5      backend_7, sign-off figures
-``clk_s`` clock arrival         297.5      234.3      201.4      backend_7, sign-off figures
-``clk_apb`` clock arrival       259.9      202.2      172.5      backend_7, sign-off figures
-``scan_clk`` clock arrival      497.5      384.4      323.0      backend_7, sign-off, shift mode
+``clk_n`` latest register       344.7      277.4      243.4      backend_15, project checks
+``clk_s`` latest register       339.2      270.9      236.7      backend_15, project checks
+``clk_n`` median register       319.4                            backend_15, final report
+``clk_s`` median register       317.9                            backend_15, final report
+``clk_apb`` median register     232.8                            backend_15, final report
+``clk_n`` clock arrival         296.1      233.7      201.3      backend_15, sign-off figures
+``clk_s`` clock arrival         295.1      231.2      197.9      backend_15, sign-off figures
+``clk_apb`` clock arrival       218.8      169.4      143.7      backend_15, sign-off figures
+``scan_clk`` clock arrival      461.4      356.7      300.0      backend_15, sign-off, shift mode
 =============================== ========== ========== ========== ==================================
 
 4 Port budgets
@@ -235,9 +235,9 @@ fakeram_256x128     cell buffer bank          8       5 mW       40 mW
 fakeram7_64x28      descriptor memory         4       1 mW       4 mW
 =================== ========================= ======= ========== ==========
 
-The static drop measured so far is listed below. The block drew 112.1 mW
-on the workload in run backend_7, 80.0 mW of it in the SRAMs (111.0 and
-80.1 mW in run signoff_1).
+The static drop measured so far is listed below. The block drew 113.3 mW
+on the workload in run backend_15, 80.0 mW of it in the SRAMs (112.1 and
+80.0 mW in run backend_7, 111.0 and 80.1 mW in run signoff_1).
 
 ============================================= ======== ====== ===============
 Figure                                        Drop     Share  Run
@@ -246,10 +246,11 @@ Figure                                        Drop     Share  Run
 ``VSS``, sign-off                             23.2 mV  3.31%  signoff_1
 ``VDD``, present grid, own estimate           15.7 mV  2.2%   grid_trials_1
 worst rail, present grid, sign-off            12.6 mV  1.81%  backend_7
+worst rail, present grid, sign-off            12.0 mV  1.71%  backend_15
 ============================================= ======== ====== ===============
 
-Each worst point lies at the descriptor memory of pipe 0, near the south
-edge. The own estimate ran on the clock-tree database of run backend_3,
+In the runs up to backend_7 each worst point lies at the descriptor
+memory of pipe 0, near the south edge; backend_15's was not located. The own estimate ran on the clock-tree database of run backend_3,
 whose grid has more straps at the descriptor memories, and it read about a
 third above sign-off on the older grid.
 
@@ -492,7 +493,7 @@ functional and the shift mode, each under its own sign-off SDC. The
 specification's limit is 9% of the standard-cell area, and the check
 ``check-holdbuf`` fails at any corner above it.
 
-The table below is the report's, from the final database of run backend_7
+The table below is the report's, from the final database of run backend_15
 (``make holdbuf-report``, written by make from that database). Each worst
 hold slack is the worst left at the class's endpoints in that mode; the
 total row gives each mode's worst over the whole block.
@@ -501,43 +502,42 @@ total row gives each mode's worst over the whole block.
 Class             Cells   Area um2   Share  Hold, func, ps           Hold, shift, ps            Run
                   SS      SS         %, SS  SS / TT / FF             SS / TT / FF
 ================= ======= ========== ====== ======================== ========================== ===============
-``cross_domain``  74      7.6        0.06   76.9 / 37.1 / 10.7       83.0 / 45.0 / 19.3         backend_7
-``macro``         2,645   269.9      2.21   68.1 / 34.2 / 9.5        68.1 / 34.2 / 9.5          backend_7
-``scan``          780     79.6       0.65   72.1 / 38.4 / 16.0       72.1 / 38.4 / 16.0         backend_7
-``io``            129     13.2       0.11   89.6 / 67.1 / 35.3       12.8 / -1.5 / -13.8        backend_7
-``clock_gate``    0       0.0        0.00   -                        -                          backend_7
-``same_clock``    432     44.1       0.36   60.7 / 30.5 / 11.2       60.7 / 30.5 / 11.2         backend_7
-``other``         0       0.0        0.00   -                        -                          backend_7
-``untimed``       0       0.0        0.00   -                        -                          backend_7
-total             4,060   414.4      3.40   7.6 / 13.8 / 8.7         -77.7 / -63.0 / -61.4      backend_7
+``cross_domain``  13      1.3        0.01   71.8 / 35.5 / 10.5       80.7 / 45.9 / 21.4         backend_15
+``macro``         2,559   261.2      2.05   75.0 / 35.9 / 10.1       75.0 / 35.9 / 10.1         backend_15
+``scan``          584     59.6       0.47   92.6 / 59.0 / 31.9       92.6 / 59.0 / 31.9         backend_15
+``io``            831     82.1       0.64   118.0 / 66.1 / 34.6      40.4 / 20.6 / 4.7          backend_15
+``clock_gate``    0       0.0        0.00   -                        -                          backend_15
+``same_clock``    291     29.7       0.23   64.8 / 35.8 / 24.4       64.8 / 28.0 / 4.9          backend_15
+``other``         0       0.0        0.00   -                        -                          backend_15
+``untimed``       30      3.0        0.02   -                        -                          backend_15
+total             4,308   436.9      3.43   30.1 / 16.4 / 8.1        20.4 / 16.4 / 4.7          backend_15
 total             11,821  1,206.2    9.46   -8.2 / -22.4 / -38.8     -240.2 / -210.5 / -200.3   signoff_1
 ================= ======= ========== ====== ======================== ========================== ===============
 
 The class of a cell follows the endpoint it protects at each corner, so
-the counts move a little between corners (macro inputs 2,817 at TT and
-2,926 at FF); the total is 4,060 cells and 3.40% at every corner. The
-shift-mode total is worse than every class's, so its worst endpoints are
-ones that no repair cell protects. The totals of signoff_1 are those of the database it
-judged (backend_2).
+the counts move between corners (macro inputs 2,768 at TT and 2,838 at
+FF); the total is 4,308 cells and 3.43% at every corner. At SS and TT
+the total is worse than every class's, so the worst endpoints there are
+ones that no repair cell protects; at FF the worst shift-mode hold is
+at an input (``io``). The 30 cells without a timed functional path are
+the report's; they were not traced further. The totals of signoff_1
+are those of the database it judged (backend_2).
 
 11 Open items
 =============
 
-The block is not released and not signed off at this commit. The
-figures above come from the runs named with them. Run backend_14 took the
-RTL and clock tree of this commit from backend_13's placement through
-the routes, the ECO and sign-off, and did not pass sign-off on shift-mode
-hold alone. Run backend_9's final database gave SIGNOFF PASS on the older
-RTL of its commit.
+The block is not released at this commit. The figures above come from
+the runs named with them. Run backend_15 took the RTL and clock tree of
+this commit from backend_14's detailed route (backend_13's placement)
+through the ECO and sign-off, and gave ``SIGNOFF PASS``.
 
 The open items are listed in the following table.
 
 =============================== ======================================================= ===============
 Item                            State                                                   Run
 =============================== ======================================================= ===============
-Shift-mode hold                 -0.8 ps at SS, -8.2 ps at TT and -19.7 ps at FF on      backend_14
-                                four intake inputs (``in3_cell_data[90]``,
-                                ``in0_cell_pass[1:0]``, ``in0_cell_valid``)
-Views                           built from backend_14's final database, which did       backend_14
-                                not pass sign-off
+Empty-build run                 backend_15 began from backend_13's placement and ran    backend_15
+                                with ``NUM_CORES=4``; no ``make signoff`` from an
+                                empty build folder has been run with this tree and ECO
+Release                         not made                                                --
 =============================== ======================================================= ===============

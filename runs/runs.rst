@@ -116,6 +116,8 @@ backend_14  global route -0.2      -0.000    +10.0      0         --    --      
 backend_14  route        --        --        --         --        0     --             cd52291, 8 passes                90 min
 backend_14  eco          --        --        -19.4      --        0     --             cd52291, shift route 84 min      90 min
 backend_14  final        +0.5      0         +9.7       --        0     12,736.9       cd52291, clk_n 345.1 ps          --
+backend_15  eco          --        --        +6.0       --        0     --             b632715, mend session            158 min
+backend_15  final        +0.6      0         +9.2       --        0     12,739.8       b632715, sign-off PASS           --
 =========== ============ ========= ========= ========== ========= ===== ============== ================================ ============
 
 2 Records
@@ -195,3 +197,7 @@ backend_14  final        +0.5      0         +9.7       --        0     12,736.9
   detailed route, the ECO and sign-off from backend_13's placement
   (functional timing and the clock figures met, shift hold missed on
   four intake inputs by up to 19.7 ps).
+* backend_15.rst: the shift-mode hold mends budgeted by pin, mended
+  again after the shift session's slew repair and by a mend session on
+  the routed database, from backend_14's detailed route through the ECO
+  and sign-off (``SIGNOFF PASS``, shift hold +4.7 ps at FF).
